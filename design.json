@@ -1,0 +1,26 @@
+{
+  "top": "vrt",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "vrt_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=smooth +seed=1"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vrt_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/synth.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_lane_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["A Hardware Assisted Design Rule Check Architecture, section 3.3"]}
+}
