@@ -20,7 +20,7 @@
   "model": "model/vrt_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/synth.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/synth.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_lane_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": ["A Hardware Assisted Design Rule Check Architecture, section 3.3"]}
 }

@@ -236,6 +236,11 @@ Resets
                                              ``hresetn`` and its two-flop synchronised copy are both low
    ========= =============================== ==========================================================
 
+When both resets are asserted together, as at power-up, ``rst_n`` must not be released before
+``hresetn``. The core requests its first configuration copy right after its reset, and the
+fabric side must be out of its own reset by then, or the core could copy a held set that the
+fabric reset has not yet cleared.
+
 While the core domain is in reset, ``vin_ready``, ``desc_ready`` and ``vout_valid`` are low.
 After the core reset ends, the core clears both tile buffers, which takes 260 ``clk`` cycles,
 before ``vin_ready`` and ``desc_ready`` rise. Both clocks run during either reset.
