@@ -1,0 +1,113 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build/vrt
+THREADS := 6
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+RTL_FILES ?= $(sort $(shell find rtl -name '*.sv' 2>/dev/null))
+SYNTH_SDC ?= constraints/flow.sdc
+FUNC_SDC ?= constraints/func.sdc
+
+export BUILD
+export TECH_DIR := $(BUILD)/tech
+export FUNC_SDC
+
+.PHONY: all tech synth floorplan place ci-flow check-floorplan check-floorplan-bad FORCE
+all: place
+
+# input hashes
+# a stage reruns when the content of its inputs changes, not their dates
+HASH_DIR := $(BUILD)/hash
+define stage_hash
+$(HASH_DIR)/$(1).sha: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) ; echo '$(3)' ; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@ ; then rm $$@.new ; else mv $$@.new $$@ ; echo "$(1): inputs changed" ; fi
+endef
+
+# technology set-up
+TECH_INPUTS := flow/technology.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+$(eval $(call stage_hash,tech,$(TECH_INPUTS),$(FLOW_HOME)))
+
+$(TECH_DIR)/technology.tcl $(TECH_DIR)/dont_use.txt &: $(HASH_DIR)/tech.sha
+	@mkdir -p $(BUILD)
+	$(OPENROAD) flow/technology.tcl 2>&1 | tee $(BUILD)/0_technology.log
+
+tech: $(TECH_DIR)/technology.tcl
+
+# synthesis
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/vrt/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/vrt/base
+SYNTH_INPUTS := flow/synth.mk $(RTL_FILES) $(SYNTH_SDC) $(TECH_DIR)/dont_use.txt
+$(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(RTL_FILES),$(TECH_DIR)/dont_use.txt))
+
+$(BUILD)/synth.v: $(HASH_DIR)/synth.sha | $(TECH_DIR)/dont_use.txt
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL under rtl/" ; exit 1 ; }
+	@test -f $(SYNTH_SDC) || { echo "synthesis: $(SYNTH_SDC) is missing" ; exit 1 ; }
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth.mk WORK_HOME=$(ORFS_WORK) \
+	  NUM_CORES=$(THREADS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	  DONT_USE_CELLS="$$(grep -v '^#' $(TECH_DIR)/dont_use.txt)" synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	grep -E 'cells|Chip area' $(ORFS_REPORTS)/synth_stat.txt | tail -2 | tee $(BUILD)/synth_cells.txt
+
+synth: $(BUILD)/synth.v
+
+# openroad stages
+# each reads the database before it and writes its own
+STAGE_COMMON := flow/load.tcl flow/settings.tcl $(TECH_DIR)/technology.tcl
+define openroad_stage
+$(eval $(call stage_hash,$(1),$(STAGE_COMMON) $(2) $(3),$(4),$(3) $(TECH_DIR)/technology.tcl))
+$(BUILD)/$(1).odb: $(HASH_DIR)/$(1).sha | $(3)
+	$$(OPENROAD) flow/$(5).tcl 2>&1 | tee $(BUILD)/$(1).log
+endef
+
+$(eval $(call openroad_stage,2_1_floorplan,flow/floorplan.tcl,$(BUILD)/synth.v,,floorplan))
+$(eval $(call openroad_stage,2_2_pins,flow/pins.tcl flow/interface.tcl doc/interface.rst,$(BUILD)/2_1_floorplan.odb,,pins))
+$(eval $(call openroad_stage,2_3_macros,flow/macros.tcl,$(BUILD)/2_2_pins.odb,,macros))
+$(eval $(call openroad_stage,2_4_pdn,flow/pdn.tcl,$(BUILD)/2_3_macros.odb,,pdn))
+$(eval $(call openroad_stage,3_1_scan,flow/scan.tcl $(wildcard flow/scan_swap.tcl),$(BUILD)/2_4_pdn.odb,$(wildcard flow/scan_swap.tcl),scan))
+$(eval $(call openroad_stage,3_place,flow/place.tcl $(SYNTH_SDC) $(wildcard flow/scan_stitch.tcl),$(BUILD)/3_1_scan.odb,$(SYNTH_SDC) $(wildcard flow/scan_stitch.tcl),place))
+
+export SYNTH_SDC
+
+floorplan: $(BUILD)/2_4_pdn.odb
+place: $(BUILD)/3_place.odb $(BUILD)/3_place_report.log $(BUILD)/3_place.png
+
+# placement report and picture
+$(BUILD)/3_place_report.log: $(BUILD)/3_place.odb flow/report.tcl $(wildcard $(FUNC_SDC))
+	$(OPENROAD) flow/report.tcl 2>&1 | tee $@.new
+	mv $@.new $@
+
+$(BUILD)/3_place.def: $(BUILD)/3_place_report.log
+
+$(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd png_file=$@ \
+	  -rd lefs="$$(tclsh <<< 'source $(TECH_DIR)/technology.tcl ; puts $$tech_lefs') $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef"
+	test -s $@
+
+# floorplan and scan targets
+FLOORPLAN_CHECK := PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_4_pdn.odb
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(FLOORPLAN_CHECK) INTERFACE=doc/interface.rst $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+	  | grep -v 'STA-1212' | tee $(BUILD)/check_floorplan.log
+
+# the bad case lists the north ports in another order and must fail on it
+check-floorplan-bad: $(BUILD)/3_place.odb
+	! $(FLOORPLAN_CHECK) INTERFACE=tests/cases/floorplan/interface.rst $(OPENROAD) flow/check_floorplan.tcl \
+	  > $(BUILD)/check_floorplan_bad.log 2>&1
+	grep 'FAIL pins: north pin order' $(BUILD)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the bad case failed as it must"
+
+# ci flow, synthesis through placement
+ci-flow: $(BUILD)/3_place.odb $(BUILD)/3_place_report.log
+	$(OPENROAD) flow/checks.tcl 2>&1 | grep -v 'STA-1212' | tee $(BUILD)/checks.log
+	@! awk '/^checks: reading/ { inside = 1 ; next } /^checks: constraints read/ { inside = 0 } inside && /WARNING|ERROR/' \
+	  $(BUILD)/checks.log | grep . || { echo "ci-flow: the constraints name objects that do not exist" ; exit 1 ; }
+	@grep -q '^checks: passed' $(BUILD)/checks.log
+	$(MAKE) check-floorplan check-floorplan-bad

@@ -1,0 +1,41 @@
+source flow/load.tcl
+
+load_stage $::env(BUILD)/3_1_scan.odb
+set block [ord::get_db_block]
+read_sdc $::env(SYNTH_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $tech_dont_use
+set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
+
+# global placement
+# the cells fill about a third of the free rows, so congestion is left to the
+# report's global route estimate; routability-driven placement diverged here
+# and was dropped. The density stays below the stock value to leave room for
+# the tree and repair.
+set place_density 0.55
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains are stitched by location once the flops are placed
+if { [file exists flow/scan_stitch.tcl] } {
+  source flow/scan_stitch.tcl
+} else {
+  puts "WARNING: flow/scan_stitch.tcl does not exist, SCAN CHAINS ARE NOT STITCHED"
+}
+
+# electrical repair
+# tie cells are split before the parasitics are estimated, since the
+# estimate does not follow netlist edits
+repair_tie_fanout -separation 2 $tech_tie_low/L
+repair_tie_fanout -separation 2 $tech_tie_high/H
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the tie, scan and repair cells
+global_connect
+
+save_stage $::env(BUILD)/3_place.odb
