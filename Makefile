@@ -111,3 +111,17 @@ ci-flow: $(BUILD)/3_place.odb $(BUILD)/3_place_report.log
 	  $(BUILD)/checks.log | grep . || { echo "ci-flow: the constraints name objects that do not exist" ; exit 1 ; }
 	@grep -q '^checks: passed' $(BUILD)/checks.log
 	$(MAKE) check-floorplan check-floorplan-bad
+
+# trial synthesis at each accepted lane count, for the size target
+LANE_COUNTS := 3 4 5 6
+LANE_TRIALS := $(foreach lanes,$(LANE_COUNTS),build/lanes/$(lanes)/cells.txt)
+
+build/lanes/%/cells.txt: flow/synth.mk $(RTL_FILES) $(SYNTH_SDC) $(TECH_DIR)/dont_use.txt
+	rm -rf build/lanes/$*
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth.mk WORK_HOME=build/lanes/$* \
+	  NUM_CORES=2 RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) VERILOG_TOP_PARAMS="LANES $*" \
+	  DONT_USE_CELLS="$$(grep -v '^#' $(TECH_DIR)/dont_use.txt)" synth > build/lanes/$*.log 2>&1
+	grep -E 'cells$$' build/lanes/$*/reports/asap7/vrt/base/synth_stat.txt | tail -1 > $@
+
+lanes-trial: $(LANE_TRIALS)
+	@for lanes in $(LANE_COUNTS) ; do echo "LANES $$lanes: $$(cat build/lanes/$$lanes/cells.txt)" ; done

@@ -333,3 +333,45 @@ so that every flop shifts (design review R5). The ``func`` mode holds ``scan_en`
 ``scan_mode`` at 0. The ``shift`` mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free,
 so that every flop behind a clock gate is clocked and its shift path is timed (second review,
 case 2).
+
+Floorplan
+---------
+
+The core is sized from the synthesised cell area at 52% utilisation, macros included, in a
+2:1 rectangle with the long edge north. The first synthesis of the full RTL with ``LANES`` at
+4 gave 9,554 um2 of cells, and the 24 macros take 24 x 16.72 x 42.0 = 16,853 um2, so the core
+is 318.6 by 159.3 um. Scan insertion then replaces every flop by a larger scan flop, which
+brings the placed utilisation to about 55%.
+
+The macros sit in two rows of 12. In each row they form six mirrored pairs whose pin edges
+face a shared channel of 14.4 um, which holds both banks' port registers. The backs of two
+neighbouring pairs face each other across the halos. The north row lies below a strip of
+10.8 um of port registers along the north edge and holds the eight forward-field window
+banks in the west and the four banks of tile buffer 0 in the east. The south row lies on the
+south core edge and holds the backward-field banks in the west and tile buffer 1 in the east.
+A west column of 30 um keeps the macros clear of the west pins and holds the configuration,
+the resets and the crossings. The logic band between the rows runs west to east as the data
+does: the loader and window bank ports, then the sequencer, lanes and crossbar between the two
+fields, the scatter unit between the two tile buffers, and the fill stage under the ``vout``
+pins. Soft blockages keep logic out of the macro channels beyond the port registers.
+
+The north pins follow the order of the interface document's north edge table, west to east,
+which is the port order of the vector memory engine. The AHB, clock, reset and scan pins are
+on the west edge.
+
+Power grid
+----------
+
+The grid has the kit's M1 and M2 rails and straps on M8 and M9 only, with via stacks from M9
+down to the rails and to the macros' M4 supply stripes. Signals route on M1 to M7.
+
+The drop is judged with feeds only where the M9 straps meet the core edge, as for a block
+inside a continuous top-level grid. Sign-off adds the 2 mW of each macro to the power of its
+Liberty view (about 3 mW with its clock running every cycle), so the grid is sized for about
+5 mW a macro and 225 mA a rail. The limit of 3% of the supply allows 21 mV at the typical
+corner's 0.7 V. The M9 straps are 1.6 um wide at a pitch of 6.4 um for each net, a quarter of
+the layer. The M8 straps are 0.36 um wide over the rails of their own net at a pitch of
+1.62 um, 22% of the layer for each net, and meet every M9 strap of their net with a via. The
+M8 straps are drawn by the flow's own script, because the grid generator does not place a
+horizontal strap layer directly above horizontal rails. Each macro's clock is gated by its
+access enable, so an idle macro draws only leakage.
