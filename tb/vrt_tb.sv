@@ -2,7 +2,7 @@
 
 module vrt_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int TILE_BEATS = 512;
   localparam int TILE_SOURCES = 9216;
   localparam int MAX_TILES = 64;
