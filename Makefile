@@ -125,3 +125,33 @@ build/lanes/%/cells.txt: flow/synth.mk $(RTL_FILES) $(SYNTH_SDC) $(TECH_DIR)/don
 
 lanes-trial: $(LANE_TRIALS)
 	@for lanes in $(LANE_COUNTS) ; do echo "LANES $$lanes: $$(cat build/lanes/$$lanes/cells.txt)" ; done
+
+include model/model.mk
+include tests/xcheck/xcheck.mk
+
+# scan shift through every chain of the placed netlist, and a chain file with
+# one flop left out, which must fail
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb
+	echo 'read_db $(BUILD)/3_place.odb ; write_verilog $@' | $(OPENROAD) > $(BUILD)/3_place_verilog.log 2>&1
+	test -s $@
+
+scan-shift: $(BUILD)/3_place.v
+	python3 tests/scan_shift/scan_shift.py --netlist $< --chains $(BUILD)/scan_chains.json --work build/scan_shift
+	python3 tests/scan_shift/drop_flop.py $(BUILD)/scan_chains.json build/scan_shift/dropped.json
+	! python3 tests/scan_shift/scan_shift.py --netlist $< --chains build/scan_shift/dropped.json \
+	  --work build/scan_shift_bad > build/scan_shift_bad.log 2>&1
+	@echo "scan-shift: the chain file with one flop left out failed as it must"
+
+# sign-off of the sources, and of the constraints on the placed database
+SIGNOFF_THREADS := 4
+
+signoff-function:
+	signoff run signoff/vrt.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff-function
+
+signoff-early: $(BUILD)/3_place.odb
+	signoff run signoff/vrt.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_THREADS)
+
+# the test command of the README
+ci: model-test xcheck signoff-function ci-flow signoff-early scan-shift
+
+.PHONY: scan-shift signoff-function signoff-early ci lanes-trial

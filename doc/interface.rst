@@ -242,13 +242,15 @@ fabric side must be out of its own reset by then, or the core could copy a held 
 fabric reset has not yet cleared.
 
 While the core domain is in reset, ``vin_ready``, ``desc_ready`` and ``vout_valid`` are low.
-After the core reset ends, the core clears both tile buffers, which takes 260 ``clk`` cycles,
-before ``vin_ready`` and ``desc_ready`` rise. Both clocks run during either reset.
+After the core reset ends, the core clears both tile buffers, one word of every bank a cycle,
+so ``vin_ready`` and ``desc_ready`` rise no earlier than 256 and no later than 260 ``clk``
+cycles after the end of the core reset. Both clocks run during either reset.
 
 While the fabric domain is in reset, ``hreadyout`` is high and ``hresp`` is OKAY, and no
 transfer is taken. The slave takes an address phase in the first ``hclk`` cycle after the
-fabric reset ends. The fabric reset sets the staging registers and the held set to their reset
-values and clears a pending commit.
+fabric reset ends. The fabric reset sets the staging registers, the held set and STATUS to their reset
+values and clears a pending commit. STATUS reads 0 until the first snapshot after the fabric
+reset has been kept, which takes at least four ``hclk`` cycles.
 
 A reset of one domain alone leaves the other running. If it falls during a configuration copy,
 the core discards the copy and requests a new one, and if it falls during a status snapshot,
