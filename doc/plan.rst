@@ -202,62 +202,222 @@ Units
    ``vrt_window_loader``     takes descriptors and beats, writes two words a beat, holds
                              beats whose slot is still read
    ``vrt_window_bank``       one window macro with its port registers, and arbitration
-                             between loader writes, source reads and lookups
+                             between loader writes, lookups and source reads
    ``vrt_source_sequencer``  takes a configuration copy for each tile, reads one source word
                              a cycle, feeds the lanes, and ends the tile
    ``vrt_projection_lane``   scales, forms the target and lookup position, classifies,
                              drops, and completes the update with the mismatch
-   ``vrt_lookup_crossbar``   lane lookups to the eight banks of the opposite field and back,
-                             a queue for each bank, round-robin arbitration
-   ``vrt_scatter_unit``      the eight projection macros, a queue and read-modify-write
-                             pipeline for each bank, forwarding, apron flags, and the tile
+   ``vrt_lookup_crossbar``   lane lookups to the banks of the opposite field and back, a
+                             queue for each pair of banks, round-robin arbitration
+   ``vrt_scatter_unit``      the eight projection macros and their port registers, lane
+                             input buffers, bank arbitration, the reset clear, and the tile
                              buffer hand-over
-   ``vrt_fill_stage``        raster read of the finished tile buffer, mask cleanup on line
-                             buffers, hole fill, fetch tags, output beats, and clearing
+   ``vrt_scatter_input``     two-entry input buffer of one lane
+   ``vrt_scatter_arbiter``   round-robin arbiter of one bank or of the apron flags
+   ``vrt_scatter_bank``      queue and read-modify-write loop of one projection bank, with
+                             forwarding
+   ``vrt_scatter_queue``     bank queue that merges updates to one word
+   ``vrt_entry_merge``       merge of an update into an entry by the total order
+   ``vrt_apron_flags``       apron hit flags of both tile buffers
+   ``vrt_fill_stage``        raster read and clear of the finished tile buffer, output beats
+   ``vrt_fill_window``       mask cleanup on the line buffer, hole fill and fetch tags
    ``vrt_sram``              macro wrapper, clock gated by its enable
    ``vrt_clock_gate``        ICG with its test enable on ``scan_en``
    ``vrt_sync``              two-flop synchroniser
    ``vrt_reset_sync``        reset synchroniser, bypassed in ``scan_mode``
    ========================= ============================================================
 
-Units are joined by valid/ready interfaces with registered outputs. No stall crosses the die
-in one cycle, and a path between units that are far apart on the floorplan gets a register
-stage of its own.
+Units are joined by valid/ready interfaces. A ready output is a register, so the unit that
+drives it keeps room for one more transfer after it falls. The exceptions are the ready signals
+of the lanes and of the window banks, which are described with the paths across the die.
 
 Tile sequence
 ~~~~~~~~~~~~~
 
-A descriptor enters the loader, which then takes the beats of its window. When every beat of
-the tile has been written, the tile waits for the sequencer. The sequencer starts a tile when
-it has been loaded, the previous tile has ended, a fresh configuration copy has been taken and
-the scatter unit has a clear tile buffer. It reads the 1,152 source words of the forward
-window, then those of the backward window, column by column and each column from the top.
-The tile ends when every source has been read, every lane, crossbar queue and scatter queue is
-empty, and the last write-back has reached its macro. The scatter unit then hands the tile
-buffer, with its apron flags and fill configuration, to the fill stage, which sends the tile
-on ``vout``.
+A descriptor passes from its port register, or from the skid register behind it, into the
+load register of the loader, which then takes the beats of its window. After the last beat the
+tile moves to the loader's wait register, which holds one tile. The sequencer takes a waiting
+tile when it is idle. It starts the tile when it holds a configuration copy that no tile has
+used yet, and the scatter unit is not projecting and has a clear tile buffer. It then reads
+the 2,304 source words of the tile, those of the forward window first, column by column and
+each column from the top.
 
-Only one tile is projected at a time, so the window slots of the projected tile and of the
-one loaded after it are the only ones in use. The loader holds a beat whose column slot
-belongs to either of them (design review R8).
+The tile ends in two steps. The sequencer ends its part when every source word has been read
+and handed to a lane, and the lanes and the crossbar have been idle in two cycles in a row.
+Their idle flags are registered and cover a hand-over into the unit in the cycle before, and a
+lane stays busy until the scatter unit has taken its update, so two cycles are enough. The
+scatter unit then hands the tile buffer over when its input buffers, bank queues, loop stages,
+write registers and apron register are empty and the fill stage has finished the previous tile.
+The tile buffer passes to the fill stage with its apron flags and fill configuration.
+
+Four tiles can be in the block at once: one being loaded, one waiting in the loader, one being
+projected and one being sent.
+
+Window loader and banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Beat path, from the transfer on ``vin``
+   :name: beat-path
+
+   ======= ======================================================================
+   cycle   step
+   ======= ======================================================================
+   0       the beat is registered in the port register at the north edge
+   1       the beat is taken from the port register or the skid register into the
+           write register of its field, with the word address
+   2       the write register drives two window banks, which register the write
+           beside the macro
+   3       the port register drives the macro, which is written at the end of the
+           cycle
+   ======= ======================================================================
+
+The port register reloads in every cycle in which ``vin_ready`` is high, so a beat that is not
+taken moves to the skid register. ``vin_ready`` is a register and falls when the skid register
+is full or is filled in that cycle. Descriptors pass the same way, under ``desc_ready``. Both
+ready outputs stay low after the core reset until the reset clear of the tile buffers is done.
+
+The window of tile column ``tx`` starts at slot ``32 ((2 tx) mod 5)``, so the 160 slots form five
+segments of 32 columns, and every window covers three of them. A row start loads all three
+segments of its window and any other tile the last two. A beat is held while its segment
+belongs to the window of the projected tile or of the waiting tile, and the last beat of a tile
+is also held while the wait register is full (design review R8).
+
+Each window bank serves one request a cycle, by fixed priority: a loader write, then a
+lookup, then a source read. A loader write is never refused. A read is registered beside the
+macro in the cycle of the request, the macro reads in the next cycle, and the word is registered
+beside the macro in the cycle after that, so it reaches the requester three cycles after the
+request. A beat writes banks ``slot mod 4`` and ``slot mod 4 + 4`` of one field.
+
+Source sequencer
+~~~~~~~~~~~~~~~~
+
+.. table:: Source read path
+   :name: source-path
+
+   ======= ======================================================================
+   cycle   step
+   ======= ======================================================================
+   0       the request is registered with its bank and word address
+   1       the bank registers the read beside the macro, or refuses it while it
+           has a loader write or a lookup, and the request is held
+   2       the macro reads the word
+   3       the word is registered beside the macro
+   4       the words of the 16 banks are ORed into the return register of the
+           sequencer
+   5       the word enters the word buffer
+   6       free lanes take their vectors into the lane registers
+   ======= ======================================================================
+
+The sequencer issues at most one read a cycle and keeps at most eight words requested and not
+yet handed out. A word takes six cycles from its request to the buffer, so eight words keep one
+read a cycle going with two words to spare for refused reads.
+
+Lanes take the vectors in source order. In each cycle the free lanes, in order of their index,
+take the next vectors from the two words at the head of the buffer. A lane whose register still
+holds a vector that its pipeline has not taken is skipped. The assignment is therefore not
+fixed, and the merge order makes the result independent of it.
+
+.. table:: Lane assignment
+   :name: lane-assignment
+
+   ======= ================ ================ ==================================================
+   LANES   vectors a cycle  source words a   lanes and vectors with no stall
+           at most          cycle at most
+   ======= ================ ================ ==================================================
+   3       3                0.75             lane ``k`` takes vectors ``3 n + k`` of the tile
+   4       4                1                lane ``k`` takes vector ``k`` of every word
+   5       4                1                the four lowest free lanes take the four vectors of
+                                             each word, so lane 4 runs only when one of them
+                                             stalls
+   6       4                1                as for 5, with lanes 4 and 5
+   ======= ================ ================ ==================================================
+
+With five or six lanes the source read, at one word a cycle, sets the rate at 0.8 and 0.67
+vectors a lane a cycle.
 
 Lanes and lookups
 ~~~~~~~~~~~~~~~~~
 
-Lane ``k`` takes vector ``k mod LANES`` of each source word in turn, so with four lanes each
-lane takes one vector a cycle. A lane scales in a two-stage multiply, forms the target and
-lookup position and the class, and drops what the function drops. A lookup goes through the
-crossbar to the bank of the opposite field that holds its word. Each bank queue is served
-round-robin, and the read word returns to its lane, which forms the mismatch. Lookups may
-complete out of order. The lane holds each source in a small table until its lookup returns,
-so that several lookups are in flight.
+.. table:: Projection lane
+   :name: lane-stages
+
+   ======= ======================================================================
+   stage   step
+   ======= ======================================================================
+   1       input register: vector, field and position of the source
+   2       scale ``phase`` or ``256 - phase``, first half of the multiply (the scale
+           times the signed upper four bits and the unsigned lower four bits of
+           each component), negation of a backward vector, source in the picture,
+           and the lookup position
+   3       second half of the multiply with the rounding and the source position,
+           which gives the target; distance from the background vector; lookup in
+           the window and the picture; window slot and row group of the lookup
+   4       target in the tile, the apron and the picture; class; lookup bank,
+           address and vector select
+   5       a source table entry is allocated and the lookup register is loaded
+   ======= ======================================================================
+
+Stages 1 to 4 advance together. They hold when stage 4 has an update and the source table is
+full, or it needs a lookup and the skid register behind the lookup register is full. The
+lane's ready toward the sequencer is this condition.
+
+The source table has eight entries, one for each value of the 3-bit lookup tag (``TAG_BITS``).
+An update without a lookup is finished at once, with a mismatch of 255 in the tile and 0 in the
+apron. A lookup reply goes to a sum register that adds the components of the source vector and
+the returned vector, and the saturated mismatch is written into the entry in the next cycle.
+Finished entries leave round robin through the update register. A lookup holds its entry for
+ten cycles when no bank stalls it, so at one source a cycle, of which about 45% land in the
+tile, a lane keeps fewer than five entries in use.
+
+Lookup crossbar
+~~~~~~~~~~~~~~~
+
+.. table:: Lookup path, from the lane's lookup register
+   :name: lookup-path
+
+   ======= ======================================================================
+   cycle   step
+   ======= ======================================================================
+   0       the lookup passes from the lane's lookup register into the crossbar's
+           input register of the lane
+   1       it enters the queue of its bank, or joins an entry that reads the same
+           word
+   2       the queue issues it into the request register
+   3       the bank registers the read beside the macro
+   4       the macro reads the word
+   5       the word is registered beside the macro
+   6       the crossbar selects the vector into the reply register
+   7       the lane adds the components into its sum register
+   8       the saturated mismatch is written into the source table entry
+   9       the finished entry is loaded into the update register
+   ======= ======================================================================
+
+The crossbar has eight queues of four entries. Queue ``b`` serves window bank ``b`` of both
+fields, because a lane looks up only the field opposite its source. In each cycle a queue takes
+one lookup, round robin over the lanes whose input register addresses it, and every other lane
+whose input register reads the same word joins that entry. A queue issues its next waiting entry
+when every lane of the entry grants it. Each lane grants one queue a cycle, from a start queue
+that rotates every cycle, so no lane receives two replies in one cycle. The request register is
+valid for one cycle. A request that the bank refuses, because a loader write has priority, keeps
+its entry and is issued again, so every reply comes exactly four cycles after its issue and the
+crossbar needs no reply buffer. Lookups complete out of order.
+
+With three lanes at one source a cycle, at most about 1.3 lookups a cycle reach the eight
+queues, so a queue takes a lookup in about one cycle in six.
 
 Scatter loop
 ~~~~~~~~~~~~
 
-Each projection bank has a queue of updates. Updates to one word that meet in the queue are
-merged there. Each bank alternates read slots and write slots, because the macro has one port
-(design review R2).
+Each lane's update enters a two-entry input buffer in the scatter unit. The buffer's ready is a
+register, so it needs two entries for one update a cycle. The update goes to bank ``r mod 4`` of
+the active tile buffer, or to the apron flags, each of which takes one update a cycle from the
+lanes in round robin. An apron update sets its flag through one register. A bank update enters
+the bank's arrival register and then its queue of two entries. An arrival that addresses the
+word of a waiting entry, other than the one leaving in that cycle, is merged into it. Otherwise
+it takes the free tail entry in its own column, with an empty entry in the other column.
+
+Each bank alternates read slots and write slots, and all four banks share the slot count
+(design review R2). The loop reads and writes the macro of the projected tile buffer.
 
 .. table:: Scatter loop of one bank
    :name: scatter-loop
@@ -265,26 +425,145 @@ merged there. Each bank alternates read slots and write slots, because the macro
    ======= ======================================================================
    cycle   step
    ======= ======================================================================
-   0       read slot: the word address is registered into the macro
-   1       the macro reads the word
+   0       read slot: the queue head leaves, and its word address is registered
+           beside the macro
+   1       the port register drives the macro, which reads the word
    2       the read word is registered beside the macro
-   3       merge with the update, and select a forwarded word in place of the read
-           one where a newer write to the same word has not reached the macro
-   4       write slot: the write register drives the macro
+   3       write slot: the forwarded or the read word is merged with the update
+           into the write register beside the macro
+   4       the write register drives the macro, which writes the word
    ======= ======================================================================
 
-An update that arrives compares its word address with every update whose write has not yet
-reached the macro, in one cycle, and takes the newest matching word in place of the stale
-read data. The loop is five cycles from read issue to write-back.
+The loop is five cycles from read issue to write-back. A read in cycle 1 sees the write of every
+update issued four or more cycles earlier, because reads come every other cycle. Only the
+update issued two cycles before it writes after that read. The update therefore compares its
+word address with that one update's address in its read slot, in one cycle, and registers the
+result. If the addresses match, the merge in cycle 3 takes the word from the write register
+beside the macro, which still holds that update's result, in place of the stale read word.
+
+A bank takes at most one update every two cycles, so the four banks take two updates a cycle.
+With three lanes at one source a cycle, about 1.3 updates a cycle arrive, and at the required
+0.45 sources a lane a cycle 0.6, which loads the banks to 67% and 30%.
+
+After the core reset the scatter unit writes zeros to all 256 words of all eight macros, one
+word a cycle, before the loader opens its ports.
 
 Fill stage
 ~~~~~~~~~~
 
-The fill stage reads the finished tile buffer in raster order and keeps the hit flags of the
-rows that the shrink and expand windows need on line buffers, with the apron flags of its
-tile buffer for the rows and columns beyond the tile. Each read is followed by a write of
-zeros to a word that no later read needs, so the buffer is clear when the tile has been sent.
-A tile takes about 2,100 cycles.
+The fill stage works in steps over rows -1 to 31 of the tile and, in each row, over the 34
+column pairs from columns -2 and -1 to columns 64 and 65. A step at row ``r`` and column pair
+``u`` reads rows ``r - 1`` to ``r + 2`` of that pair, one row from each of the four banks, with
+the apron flags for the rows and columns outside the tile. From them it forms the shrink of rows
+``r`` and ``r + 1`` at two columns, and the expand, hole fill, tag and output of row ``r`` at the
+two columns of the step before. The shrink of row ``r`` also goes into the line buffer, which
+holds 33 steps (the shrink of both masks at two columns, four bits each), so that the expand
+of row ``r + 1`` finds it one row later. Registers of the step before give the window its third
+column and the hole fill its west neighbour.
+
+A step of rows 1 to 31 at a column pair of the tile is a read cycle followed by a write cycle.
+The write clears row ``r - 1`` of the pair, whose last read was in that step, and the steps of
+row 31 also clear row 31. Other steps take one cycle. A tile therefore takes 33 x 34 = 1,122
+steps and 31 x 32 = 992 write cycles, 2,114 cycles in all when ``vout`` is never stalled. At the
+required rate a tile is projected in about 6,800 cycles, so the fill stage has time to spare.
+
+.. table:: Fill stage, from the step's issue
+   :name: fill-path
+
+   ======= ======================================================================
+   cycle   step
+   ======= ======================================================================
+   0       row and column pair of the step; the read and clear requests are
+           registered
+   1       the scatter unit registers the reads beside the four macros
+   2       the macros read
+   3       the words are registered beside the macros, and the apron flags are
+           read into their register
+   4       the four rows are selected and registered in the link register
+   5       masks, shrink, expand, hole fill and tags of two blocks, which go into
+           the half-beat register or complete a beat in the three-beat output
+           queue
+   6       the output register takes the beat at the head of the queue
+   7       ``vout_valid`` and ``vout_data`` are offered
+   ======= ======================================================================
+
+A step is issued only while fewer than eight steps (four beats, the output queue and the output
+register) are in flight and not yet sent, so the pipeline never stalls and the queue never
+overflows.
+
+Configuration crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer asks for a configuration copy as soon as it has issued the last source read of a
+tile, so the copy overlaps the tile's drain. The request register on ``clk`` passes through a
+two-flop synchroniser on ``hclk`` to the acknowledge register, which rises only in a cycle in
+which no commit is applied. The acknowledge passes through a two-flop synchroniser on ``clk``.
+In the first cycle of the synchronised acknowledge the core registers the held set into its
+capture registers, and it keeps them when the synchronised acknowledge is still high three
+cycles later. It then loads the set into the configuration registers and drops the request.
+A copy takes eight ``clk`` cycles and three ``hclk`` cycles, plus the phase of the two clocks,
+which is 16 to 20 ``clk`` cycles. The sequencer loads the configuration registers of the tile
+from the copy when the tile starts.
+
+The status snapshot runs the other way, without a pause. The fabric side raises its request
+whenever its synchronised acknowledge is low. The core side registers the tile count and the
+start flag in the first cycle of the synchronised request and raises its acknowledge. The
+fabric side captures the snapshot and keeps it when its synchronised acknowledge is still high
+three ``hclk`` cycles later, and then loads STATUS.
+
+The capture registers on both sides have no reset, so that no reset logic sits on a crossing
+path.
+
+Paths across the die
+~~~~~~~~~~~~~~~~~~~~
+
+A core path has 879 ps after the setup uncertainty, less the setup time of its flop, about 28 ps
+for the scan flop. A macro takes 218 ps from its clock to its read data and needs 50 ps of setup
+on its address, in its typical view. The paths between units far apart on the floorplan have
+registers at both ends, as below.
+
+.. table:: Register stages on the long paths
+   :name: long-paths
+
+   ==================== ==================================================================
+   path                 registers
+   ==================== ==================================================================
+   beats to the window  port register at the north edge, write register of the loader,
+                        port register beside each of the 16 macros
+   source words         read register beside the macro, return register of the sequencer
+   lookups              lane lookup register, crossbar input register, request register,
+                        port register beside the macro
+   lookup replies       read register beside the macro, reply register of the crossbar
+   updates              lane update register, scatter input buffer, bank arrival register
+   scatter loop         read register and write register beside the macros of both tile
+                        buffers, which lie in the north and the south macro rows
+   fill reads           fill request registers, port register beside the macro; read
+                        register beside the macro, link register of the fill stage
+   output beats         output register of the fill stage under the ``vout`` pins
+   ==================== ==================================================================
+
+Two ready paths are combinational within a cycle. A window bank's ready is formed from the
+loader's write register, and for a source read also from the crossbar's request register. It
+returns in the same cycle to the crossbar, which registers a refusal, and to the sequencer's
+request register. A lane's ready returns from its stage 4 to the sequencer's lane registers.
+The sequencer sits between the two fields, beside the lanes and the crossbar, which keeps both
+paths short.
+
+The tightest core paths are these.
+
+- The lookup issue in the crossbar, from the queue candidates through the grant of each lane
+  over the eight queues and the issue of a queue that all its lanes grant, into the request
+  register and the reply delay line.
+- The first half of the lane multiply, a 9-bit scale times a 4-bit slice of each component.
+- Cycle 3 of the scatter loop, from the read register through the tile buffer select, the
+  forwarding select and two merges, each a 27-bit key compare, to the write register beside
+  the macro.
+  The merge logic of a bank serves both tile buffers, which sit in opposite macro rows, so
+  this stage also crosses the band between the rows.
+- The lane hand-out of the sequencer, from the late lane ready to the lane registers through
+  the count of free lanes and the vector select.
+- The beat and tile counts of the fill stage, which start at ``vout_ready`` 400 ps into the
+  cycle.
 
 Rate
 ----

@@ -121,7 +121,7 @@ module vrt #(
   logic [3:0]                   fill_read;
   logic [3:0]                   fill_write;
   logic [3:0][7:0]              fill_address;
-  logic [3:0][63:0]             fill_read_data;
+  logic [3:0][37:0]             fill_read_data;
   logic [15:0]                  fill_apron;
   logic                         fill_done;
   logic                         fill_vout_valid;

@@ -13,8 +13,9 @@ module vrt_apron_flags (
   output logic [15:0] read_flags
 );
 
-  // flags as {backward, forward}, two columns a word: top and bottom rows hold
-  // columns -2 to 65 in words 0 to 33, the sides hold columns -2, -1 and 64, 65
+  // Each flag pair is {backward, forward}, two columns to a word. The top and
+  // bottom rows hold columns -2 to 65 in words 0 to 33, and the sides hold
+  // columns -2, -1 and 64, 65 of rows 0 to 31.
   logic [1:0][271:0] top;
   logic [1:0][271:0] bottom;
   logic [1:0][127:0] left;

@@ -93,9 +93,9 @@ module vrt_fill_stage (
     end
   end
 
-  // step order: rows -1 to 31, and in each row the column pairs -2 to 65
-  // (word 0 to 33, tile words 1 to 32); a tile word of rows 1 to 31 takes a
-  // read cycle and then a clearing write cycle
+  // Steps run over rows -1 to 31, and in each row over the column pairs -2 to
+  // 65 (words 0 to 33, tile words 1 to 32). A tile word of rows 1 to 31 takes
+  // a read cycle and then a clearing write cycle.
   assign word_inside = (word != 6'd0) & (word < 6'd33);
   assign producing = ~row[5] & (word >= 6'd2);
   assign needs_write = ~row[5] & (row != 6'd0) & word_inside;
@@ -198,7 +198,7 @@ module vrt_fill_stage (
     assign slot_row = {step_row[3][5], step_row[3]} - 7'd1 + 7'(i);
     assign in_tile = (slot_row < 7'd32) & (step_word[3] != 6'd0) & (step_word[3] < 6'd33);
 
-    // entry fields: backward hit, forward hit, class, vector
+    // hit flags of both entries
     always_comb begin
       case (slot_row[1:0])
         2'd0: slot_flags = {fill_read_data[0][37:36], fill_read_data[0][18:17]};
@@ -295,7 +295,6 @@ module vrt_fill_stage (
   // overflows and the steps in flight never stall.
   assign queue_push = block_valid & block_odd;
   assign queue_pop = (queue_count != 2'd0) & (~vout_valid | vout_ready);
-  assign beat_taken = vout_valid & vout_ready;
 
   for (genvar q = 0; q < 3; q++) begin : g_queue
     logic [79:0] beat;
@@ -344,13 +343,17 @@ module vrt_fill_stage (
     vout_data <= queue_data[queue_head];
   end
 
+  // vout_ready arrives late from the engine, so the counts and the credits
+  // follow a registered copy of each transfer, one cycle behind the port
   always_ff @(posedge clk) begin
     if (reset) begin
       vout_valid <= 1'b0;
+      beat_taken <= 1'b0;
       beat_count <= 9'd0;
       status_tiles <= 16'd0;
     end else begin
       vout_valid <= queue_pop | (vout_valid & ~vout_ready);
+      beat_taken <= vout_valid & vout_ready;
       if (beat_taken) begin
         beat_count <= beat_count + 9'd1;
         if (beat_count == 9'd511) begin

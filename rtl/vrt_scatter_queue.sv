@@ -14,8 +14,8 @@ module vrt_scatter_queue (
   output logic        busy
 );
 
-  localparam int DEPTH = 4;
-  localparam int POINTER_BITS = 2;
+  localparam int DEPTH = 2;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic                    arrival_valid;
   logic [7:0]              arrival_address;

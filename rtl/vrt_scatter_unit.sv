@@ -81,7 +81,7 @@ module vrt_scatter_unit #(
     );
   end
 
-  // targets: banks 0 to 3 by row mod 4, then the apron flags
+  // bank by row mod 4, or the apron flags
   for (genvar k = 0; k < LANES; k++) begin : g_request
     logic [2:0] target;
 
