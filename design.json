@@ -49,7 +49,8 @@
       "+test=fabric_reset +seed=8",
       "+test=handshake +seed=9",
       "+test=registers +seed=10",
-      "+test=handshake +seed=11"
+      "+test=handshake +seed=11",
+      "+test=apron +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

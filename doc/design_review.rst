@@ -40,8 +40,9 @@ First review
          framing for good.                                  tile that is not a row start is flagged  not a row start; later tiles match and
                                                             in STATUS.                               STATUS bit 16 is set)
    R7    Cleanup that sees only the tile differs   medium   Each tile buffer keeps the hit flags of  model test against a frame-wide cleanup;
-         from a frame-wide one at tile edges.               a two-block apron.                       bench run ``cover`` (cover regions across
-                                                                                                     tile edges)
+         from a frame-wide one at tile edges.               a two-block apron.                       bench runs ``cover`` (cover regions across
+                                                                                                     tile edges) and ``apron`` (every apron
+                                                                                                     flag of both buffers set, then clear)
    R8    A row start needs 96 new columns while    medium   A slot is written only after the last    bench run ``edges`` (tile-row boundaries,
          only 64 slots are free beside the last             lookup of every tile that reads it has   vectors at the window margins);
          tile of the previous row.                          returned.                                ``FIGURE lane_rate`` over a run with a row
@@ -81,8 +82,8 @@ Second review
          were projected with undefined content.             outside it are not projected, lookups    out-of-picture beats, small pictures);
                                                             there give mismatch 255, and blocks      model tests
                                                             outside it are sent as zeros.
-   S5    One set of apron flags and settings       medium   Each tile buffer has its own apron flags bench runs ``cover`` and ``workload``
-         served two tiles in flight, so tile 1              and fill settings, switched and cleared  (tiles in flight back to back)
+   S5    One set of apron flags and settings       medium   Each tile buffer has its own apron flags bench runs ``apron``, ``cover`` and
+         served two tiles in flight, so tile 1              and fill settings, switched and cleared  ``workload`` (tiles in flight back to back)
          overwrote what tile 0's fill still read.           with it.
    S6    The window cannot hold every source that  medium   Apron hits come only from the tile's own model test: per-tile and frame-wide tags
          reaches the apron, so the claim of a               window; the plan states the vector range agree within that range, and the +63 pixel

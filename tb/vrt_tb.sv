@@ -18,6 +18,8 @@ module vrt_tb;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int FABRIC_RESET_CYCLES = 4;
+  localparam int CLEAR_CYCLES_MIN = 256;
+  localparam int CLEAR_CYCLES_MAX = 260;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] BACKGROUND = 12'h004;
@@ -530,8 +532,13 @@ module vrt_tb;
   logic vout_ready_seen = 1'b0;
   logic [79:0] vout_data_seen;
 
+  logic clear_checked = 1'b0;
+  logic vin_ready_risen = 1'b0;
+  logic desc_ready_risen = 1'b0;
+
   always @(posedge clk) begin
     logic in_reset;
+    int cycles_after_reset;
     if (!rst_n) begin
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
@@ -539,6 +546,31 @@ module vrt_tb;
       core_high_edges = core_high_edges + 1;
       if (core_high_edges > 2)
         core_low_edges = 0;
+    end
+
+    // buffer clear after the core reset, which ends at the second edge after rst_n rises. A ready that
+    // rises k cycles after that end is first sampled at the edge after, so k counts from the third edge.
+    if (!rst_n && core_low_edges >= 3) begin
+      clear_checked = 1'b1;
+      vin_ready_risen = 1'b0;
+      desc_ready_risen = 1'b0;
+    end
+    cycles_after_reset = core_high_edges - 3;
+    if (checks_on && rst_n && clear_checked && cycles_after_reset >= 0) begin
+      if (cycles_after_reset < CLEAR_CYCLES_MIN && (vin_ready !== 1'b0 || desc_ready !== 1'b0))
+        protocol_fault($sformatf("vin_ready %b desc_ready %b %0d cycles after the end of the core reset, before %0d",
+                                 vin_ready, desc_ready, cycles_after_reset, CLEAR_CYCLES_MIN));
+      if (vin_ready === 1'b1)
+        vin_ready_risen = 1'b1;
+      if (desc_ready === 1'b1)
+        desc_ready_risen = 1'b1;
+      if (cycles_after_reset == CLEAR_CYCLES_MAX) begin
+        if (!vin_ready_risen || !desc_ready_risen)
+          protocol_fault($sformatf("vin_ready %s and desc_ready %s %0d cycles after the end of the core reset",
+                                   vin_ready_risen ? "risen" : "still low", desc_ready_risen ? "risen" : "still low",
+                                   CLEAR_CYCLES_MAX));
+        clear_checked = 1'b0;
+      end
     end
 
     // from the third edge after the fall to the second after the rise, the core is held
@@ -609,12 +641,16 @@ module vrt_tb;
   longint op_edge [0:MAX_OPS-1];
   int op_count = 0;
   logic ahb_aborted = 1'b0;
+  logic ahb_busy = 1'b0;
   longint hclk_edges = 0;
 
   always @(posedge hclk)
     hclk_edges = hclk_edges + 1;
 
+  // one sequence at a time, because a commit can start while the read after a fabric reset runs
   task automatic ahb_clear();
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
     op_count = 0;
   endtask
 
@@ -685,6 +721,7 @@ module vrt_tb;
         ahb_aborted = 1'b1;
         ahb_drive_address(-1);
         other_slave_wait <= #100ps 1'b0;
+        ahb_busy = 1'b0;
         return;
       end
       ready = hready;
@@ -743,6 +780,7 @@ module vrt_tb;
         end
       end
     end
+    ahb_busy = 1'b0;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
@@ -815,6 +853,21 @@ module vrt_tb;
                    want));
   endtask
 
+  // STATUS shows no snapshot until one after the fabric reset has been kept
+  task automatic check_status_cleared(input int op);
+    if (op_rdata[op] !== 32'h0)
+      fail($sformatf("STATUS reads %h in the first hclk cycles after the fabric reset, expected 0", op_rdata[op]));
+  endtask
+
+  task automatic read_status_after_fabric_reset();
+    if (ahb_busy)
+      fail("the bench holds the ahb bus in the first hclk cycle after the fabric reset");
+    ahb_clear();
+    ahb_add_read(STATUS, 1'b0, '0);
+    ahb_execute(1'b1);
+    check_status_cleared(0);
+  endtask
+
   // waits for a clk edge count from now, then a random part of a cycle
   task automatic wait_clk(input int cycles);
     repeat (cycles)
@@ -833,12 +886,14 @@ module vrt_tb;
     // first hclk cycle after the fabric reset
     hresetn <= #100ps 1'b1;
     ahb_clear();
+    ahb_add_read(STATUS, 1'b0, '0);
     ahb_add_read(ID, 1'b1, ID_VALUE);
     ahb_add_read(BACKGROUND, 1'b1, BACKGROUND_RESET);
     ahb_add_read(THRESHOLD, 1'b1, THRESHOLD_RESET);
     ahb_add_read(FRAME, 1'b1, FRAME_RESET);
     ahb_add_read(COMMIT, 1'b1, 32'h0);
     ahb_execute(1'b1);
+    check_status_cleared(0);
 
     // the core copies the held set only after its own reset
     commit_config(0, 1'b0);
@@ -922,6 +977,7 @@ module vrt_tb;
       core_reset_pulse(CORE_RESET_CYCLES);
       begin
         fabric_reset_pulse(FABRIC_RESET_CYCLES);
+        read_status_after_fabric_reset();
         commit_config(0, 1'b1);
       end
       begin
@@ -962,11 +1018,13 @@ module vrt_tb;
         stop_polling = 1'b1;
         ahb_clear();
         ahb_add_write(BACKGROUND, 32'h0000_1234);
+        ahb_add_read(STATUS, 1'b0, '0);
         ahb_add_read(BACKGROUND, 1'b1, 32'h0000_1234);
         ahb_add_read(THRESHOLD, 1'b1, THRESHOLD_RESET);
         ahb_add_read(FRAME, 1'b1, FRAME_RESET);
         ahb_add_read(COMMIT, 1'b1, 32'h0);
         ahb_execute(1'b1);
+        check_status_cleared(1);
       end
     join
 
@@ -983,6 +1041,7 @@ module vrt_tb;
     @(posedge hclk);
     hresetn <= #100ps 1'b1;
     epoch_confirm();
+    read_status_after_fabric_reset();
     wait_held_set_used();
     commit_config(0, 1'b0);
     finish_run();
@@ -1044,11 +1103,17 @@ module vrt_tb;
               core_reset_pulse(CORE_RESET_CYCLES);
               core_was_reset = 1'b1;
             end
-            1: fabric_reset_pulse(FABRIC_RESET_CYCLES);
+            1: begin
+              fabric_reset_pulse(FABRIC_RESET_CYCLES);
+              read_status_after_fabric_reset();
+            end
             default: begin
               fork
                 core_reset_pulse(CORE_RESET_CYCLES);
-                fabric_reset_pulse(FABRIC_RESET_CYCLES);
+                begin
+                  fabric_reset_pulse(FABRIC_RESET_CYCLES);
+                  read_status_after_fabric_reset();
+                end
               join
               core_was_reset = 1'b1;
             end
@@ -1193,6 +1258,11 @@ module vrt_tb;
       end
       "collide": test_stream();
       "cover": begin
+        vout_stall_percent = 10;
+        test_stream();
+      end
+      "apron": begin
+        vin_gap_percent = 10;
         vout_stall_percent = 10;
         test_stream();
       end

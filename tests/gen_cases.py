@@ -368,7 +368,55 @@ def registers():
     return case
 
 
-BUILDERS = (smooth, workload, stalls, edges, collide, cover, core_reset, fabric_reset, handshake, registers)
+def apron():
+    picture = Picture(320, 160, 111)
+    ring_tiles = ((1, 1), (3, 1))
+    corner_tiles = ((1, 3), (3, 3))
+
+    # the outer three blocks of the tile and its apron, where each apron flag alone decides an edge tag
+    def ring(c, r):
+        return c <= 0 or c >= 63 or r <= 0 or r >= 31
+
+    # a ring feeds each corner tag from two sides, so the corners are marked apart from the edges
+    def corners(c, r):
+        across = c <= 0 or c >= 63
+        down = r <= 0 or r >= 31
+        if across and down:
+            return True
+        if across:
+            return 2 <= r <= 29
+        if down:
+            return 2 <= c <= 61
+        return False
+
+    # a marked source moves three or four blocks outward, out of the apron, and every other source stays
+    def field(salt):
+        def read(x, y):
+            dx = garbage(salt, x, y) % 8 - 4
+            dy = garbage(salt + 1, x, y) % 16 - 8
+            for places, marked in ((ring_tiles, ring), (corner_tiles, corners)):
+                for tx, ty in places:
+                    c = x - model.TILE_COLUMNS * tx
+                    r = y - model.TILE_ROWS * ty
+                    if -model.APRON <= c < model.AREA_COLUMNS - model.APRON and \
+                            -model.APRON <= r < model.AREA_ROWS - model.APRON and marked(c, r):
+                        dx += -32 if c <= 0 else 32 if c >= 63 else 0
+                        dy += -64 if r <= 0 else 64 if r >= 31 else 0
+            return code(dx, dy)
+        return picture.field(read)
+    config = model.Config(model.vector(2, -3), 6, picture.width, picture.height)
+    case = Case("apron", picture, 0, [config], field(112), field(114))
+
+    # phase 0 leaves the marked blocks covered and phase 255 uncovered, and each tile buffer gets both in turn
+    plays = ((ring_tiles, 255), (ring_tiles, 0), (corner_tiles, 255), (corner_tiles, 0), (ring_tiles, 255))
+    for places, phase in plays:
+        for tx, ty in places:
+            case.tiles.append(model.Descriptor(phase, tx, ty, row_start=True, frame_start=not case.tiles))
+    case.segment(0, len(case.tiles))
+    return case
+
+
+BUILDERS = (smooth, workload, stalls, edges, collide, cover, apron, core_reset, fabric_reset, handshake, registers)
 
 
 def main():
