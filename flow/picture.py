@@ -16,12 +16,14 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# cell and macro outlines, blockages and pins; the grid and wires hide them
+# cell and macro outlines, blockages and signal pins; the grid, its M9 pins
+# and the wires would hide them
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source
-    shown = "OUTLINE" in name or "PLACEMENT_BLK" in name or ".PIN" in name
+    supply_pin = ".PIN" in name and ("M8" in name or "M9" in name)
+    shown = "OUTLINE" in name or "PLACEMENT_BLK" in name or (".PIN" in name and not supply_pin)
     properties.visible = shown
     if "OUTLINE" in name:
         properties.dither_pattern = 1

@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup in ``func`` at the slow corner with
+``constraints/func.sdc``, hold at the fast corner; a dash is a figure that the stage does not
+give. Placement figures use ideal clocks and estimated wires. The record of each run that
+decided something is named in the last column.
+
+.. table::
+
+   ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
+   run   commit     stage reached  WNS (ps)  TNS (ps)   hold     overflow   DRC   area (um2) record
+   ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
+   1     71c87a5    power grid     --        --         --       --         --    --         ``01-pdn-m8-straps.rst``
+   2     71c87a5    placement      -0.3      -0.3       --       0          --    26,066     ``02-first-placement.rst``
+   3     b6d6207*   placement      -31.3     -191.2     --       0          --    25,180     ``04-placement-three-lanes.rst``
+   4     f569b62    placement      +8.3      0          --       0          --    24,663     ``04-placement-three-lanes.rst``
+   ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
+
+Area is the synthesised cell and macro area (macros 16,853 um2). Runs 1 and 2 had ``LANES`` at
+4, runs 3 and 4 at 3. The lane-count trial is in ``03-lane-count.rst``. Run 3 ran from commit b6d6207 with
+the scatter unit's later edits already in the working tree, so it is not repeatable from a
+commit.
