@@ -155,3 +155,5 @@ signoff-early: $(BUILD)/3_place.odb
 ci: model-test xcheck signoff-function ci-flow signoff-early scan-shift
 
 .PHONY: scan-shift signoff-function signoff-early ci lanes-trial
+
+include flow/backend.mk

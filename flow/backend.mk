@@ -1,0 +1,41 @@
+BACKEND_INPUTS := flow/corners.tcl $(SYNTH_SDC)
+
+$(eval $(call openroad_stage,4_cts,flow/cts.tcl $(BACKEND_INPUTS),$(BUILD)/3_place.odb,,cts))
+$(eval $(call openroad_stage,5_1_groute,flow/groute.tcl $(BACKEND_INPUTS),$(BUILD)/4_cts.odb,,groute))
+$(eval $(call openroad_stage,5_2_droute,flow/droute.tcl $(BACKEND_INPUTS),$(BUILD)/5_1_groute.odb,,droute))
+$(eval $(call openroad_stage,5_3_eco,flow/eco.tcl $(BACKEND_INPUTS),$(BUILD)/5_2_droute.odb,,eco))
+$(eval $(call openroad_stage,final,flow/finish.tcl $(BACKEND_INPUTS),$(BUILD)/5_3_eco.odb,,finish))
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# gds
+# the cells stay instances of the kit's layouts; the macros have no layout and
+# stay empty
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final.lyt \
+	  --lef-files $$(tclsh <<< 'source $(TECH_DIR)/technology.tcl ; puts $$tech_lefs') $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=vrt \
+	  -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/final.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final_gds.log
+	test -s $@
+
+.PHONY: cts groute droute route eco finish gds
+cts: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_1_groute.odb
+droute: $(BUILD)/5_2_droute.odb
+route: droute
+eco: $(BUILD)/5_3_eco.odb
+finish: $(BUILD)/final.odb $(BUILD)/final.gds
+gds: $(BUILD)/final.gds

@@ -1,0 +1,50 @@
+source flow/load.tcl
+
+# the macro has a typical view only, which both corners read
+proc load_corners {database} {
+  define_corners slow fast
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach liberty [concat $::tech_slow_liberty [list $::macro_slow_liberty]] {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty [concat $::tech_fast_liberty [list $::macro_slow_liberty]] {
+    read_liberty -corner fast $liberty
+  }
+  read_db $database
+}
+
+proc read_flow_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SYNTH_SDC)
+
+  # scan_mode only bypasses the reset synchronisers for test, and its own
+  # mode holds it at 1, so the flow times the functional paths with it at 0
+  set_case_analysis 0 [get_ports scan_mode]
+
+  # scan_en switches only in scan shift, where the period is 10 ns and the
+  # port takes 30% of it, so its paths to every scan flop and clock gate are
+  # bounded by the rest of the shift period rather than by the core period
+  set_max_delay 7000 -from [get_ports scan_en]
+}
+
+# setup at the slow corner, hold at the fast one
+proc report_stage {stage} {
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isFiller] || [$master getType] == "CORE_WELLTAP" } {
+      continue
+    }
+    incr cells
+    set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+  puts [format "%s: setup wns %.1f ps, tns %.1f ps (slow), hold wns %.1f ps (fast), cells %d, cell area %.1f um2, run time %d s" \
+    $stage \
+    [sta::worst_slack -max -corner slow] \
+    [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] \
+    $cells $area [expr { [clock seconds] - $::stage_start }]]
+}
+
+set stage_start [clock seconds]

@@ -1,0 +1,147 @@
+source flow/corners.tcl
+
+load_corners $::env(BUILD)/3_place.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+read_sdc $::env(SYNTH_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $tech_dont_use
+set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
+
+# clock wires
+# the platform estimates clock wires at 51 ohm/um, three times what the tree's
+# own layers give
+set clock_layers {M5 M6}
+set_wire_rc -clock -layers $clock_layers
+
+# logic band between the macro rows
+set core [$block getCoreArea]
+set core_middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  if { [$box yMax] < $core_middle } {
+    set band_bottom [expr { max($band_bottom, [$box yMax]) }]
+  } else {
+    set band_top [expr { min($band_top, [$box yMin]) }]
+  }
+}
+set trunk_y [expr { ($band_bottom + $band_top) / 2 }]
+puts [format "cts: logic band from %.2f to %.2f um, trunk at %.2f um" \
+  [ord::dbu_to_microns $band_bottom] [ord::dbu_to_microns $band_top] [ord::dbu_to_microns $trunk_y]]
+
+# trunk
+# the clock enters on the west edge, where a root buffer drives the trunk
+# along the middle of the band to the cluster taps. Each tap sits in the middle
+# of an equal strip of the core. The tree builder buffers the trunk as one net,
+# so that every tap is reached through the same number of buffers.
+set trunk_master [[ord::get_db] findMaster $tech_clock_root_buffer]
+set clock_taps 8
+
+proc trunk_buffer {name input_net x} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  $inst setLocation [expr { $x - [$::trunk_master getWidth] / 2 }] $::trunk_y
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $::block ${name}_clock]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [$clock_net getITerms]
+set trunk_net [trunk_buffer clock_root $clock_net [expr { [$core xMin] + [$trunk_master getWidth] }]]
+set strip [expr { [$core dx] / $clock_taps }]
+set taps {}
+for {set tap 0} {$tap < $clock_taps} {incr tap} {
+  set x0 [expr { [$core xMin] + $tap * $strip }]
+  set x1 [expr { $x0 + $strip }]
+  lappend taps [list $x0 $x1 [trunk_buffer clock_tap_$tap $trunk_net [expr { $x0 + $strip / 2 }]]]
+}
+
+# every register and clock gate on clk moves to the tap of its strip
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  foreach tap $taps {
+    lassign $tap x0 x1 tap_net
+    if { $x < $x1 || $tap == [lindex $taps end] } {
+      break
+    }
+  }
+  $iterm disconnect
+  $iterm connect $tap_net
+}
+foreach tap $taps {
+  lassign $tap x0 x1 tap_net
+  puts [format "cts: tap %s from %.1f to %.1f um, %d sinks" [$tap_net getName] \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [llength [$tap_net getITerms]]]
+}
+global_connect
+
+# trunk wires
+# double width and spacing on the trunk's layers
+set ndr_width {}
+set ndr_spacing {}
+foreach layer_name [lrange $tech_signal_layers 3 end] {
+  set layer [$tech findLayer $layer_name]
+  lappend ndr_width $layer_name [expr { 2 * [ord::dbu_to_microns [$layer getWidth]] }]
+  lappend ndr_spacing $layer_name [expr { 2 * [ord::dbu_to_microns [$layer getSpacing]] }]
+}
+create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
+
+# tree below the taps
+# every macro clock pin is the only load of the clock gate in its wrapper, so
+# the tree builder puts no macro on a tree of its own, and the gates hang on the
+# taps like every other clock gate
+clock_tree_synthesis \
+  -buf_list $tech_clock_buffers \
+  -root_buf $tech_clock_root_buffer \
+  -sink_clustering_enable \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# the trunk is every net from the port down to the tap inputs
+set trunk_nets [list $clock_net]
+for {set index 0} {$index < [llength $trunk_nets]} {incr index} {
+  foreach iterm [[lindex $trunk_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![string match clock_tap_* [$inst getName]]
+         && [string match BUF* [[$inst getMaster] getName]] } {
+      lappend trunk_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: [llength $trunk_nets] trunk nets"
+
+# clock-tree legalisation
+detailed_placement
+
+# timing after the tree
+# the constraints are read again with the tree built, so that the port budgets
+# count from the mean clock arrival at the registers
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_stage cts_before_repair
+
+# repair at both corners
+set cts_setup_margin 20
+set cts_hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+
+save_stage $::env(BUILD)/4_cts.odb

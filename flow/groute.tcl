@@ -1,0 +1,57 @@
+source flow/corners.tcl
+
+load_corners $::env(BUILD)/4_cts.odb
+set block [ord::get_db_block]
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers {M5 M6}
+set_dont_use $tech_dont_use
+set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
+
+# layer adjustments
+# the estimate after placement loads M2 and M3 to about a third and M4 to M7
+# to a sixth or less, with no overflow, so the lower layers are derated most
+# to move long wires up and leave M2 free for pin access
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $::env(BUILD)/5_1_groute_congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+
+# repair at global route
+set groute_setup_margin 10
+set groute_hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $groute_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/5_1_groute_congestion_repair.rpt
+check_placement -verbose
+
+# antennas
+# the ASAP7 technology LEF has no antenna rules and the library no diode, so
+# this only confirms that nothing is reported
+check_antennas
+
+estimate_parasitics -global_routing
+report_stage groute
+
+# congestion map
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::show {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  save_image -width 2400 $::env(BUILD)/5_1_groute_congestion.png
+} false
+
+save_stage $::env(BUILD)/5_1_groute.odb
