@@ -15,9 +15,12 @@ decided something is named in the last column.
    2     71c87a5    placement      -0.3      -0.3       --       0          --    26,066     ``02-first-placement.rst``
    3     b6d6207*   placement      -31.3     -191.2     --       0          --    25,180     ``04-placement-three-lanes.rst``
    4     f569b62    placement      +8.3      0          --       0          --    24,663     ``04-placement-three-lanes.rst``
+   5     71c87a5+   clock tree     +15.0     0          -22.1    --         --    --         ``05-first-clock-tree-and-route.rst``
+   6     71c87a5+   global route   -2.8      -2.8       -0.3     0          --    --         ``05-first-clock-tree-and-route.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
-Area is the synthesised cell and macro area (macros 16,853 um2). Runs 1 and 2 had ``LANES`` at
-4, runs 3 and 4 at 3. The lane-count trial is in ``03-lane-count.rst``. Run 3 ran from commit b6d6207 with
+Area is the synthesised cell and macro area (macros 16,853 um2). Runs 1, 2, 5 and 6 had ``LANES``
+at 4, runs 3 and 4 at 3. Runs 5 and 6 ran the stage scripts of ae61c97 on the database of
+run 2. The lane-count trial is in ``03-lane-count.rst``. Run 3 ran from commit b6d6207 with
 the scatter unit's later edits already in the working tree, so it is not repeatable from a
 commit.
