@@ -17,8 +17,8 @@ decided something is named in the last column.
    4     f569b62    placement      +8.3      0          --       0          --    24,663     ``04-placement-three-lanes.rst``
    5     71c87a5+   clock tree     +15.0     0          -22.1    --         --    --         ``05-first-clock-tree-and-route.rst``
    6     71c87a5+   global route   -2.8      -2.8       -0.3     0          --    --         ``05-first-clock-tree-and-route.rst``
-   7     c4f1691    clock tree     +13.9     0          -42.6    --         --    --         ``06-hold-after-clock-tree.rst``
-   8     c4f1691    global route   -56.3     -685.7     -33.3    0          --    --         ``07-global-route-three-lanes.rst``
+   7     ae61c97    clock tree     +13.9     0          -42.6    --         --    --         ``06-hold-after-clock-tree.rst``
+   8     ae61c97    global route   -56.3     -685.7     -33.3    0          --    --         ``07-global-route-three-lanes.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2). Runs 1, 2, 5 and 6 had ``LANES``
