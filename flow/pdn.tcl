@@ -59,6 +59,31 @@ proc net_boxes {net_name layer_name} {
   return $boxes
 }
 
+# vias that pdngen has drawn, as boxes with the net and the layers they join
+proc via_boxes {net_name lower upper} {
+  set boxes {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [$box getBlockVia]
+      if { $via == "NULL" } {
+        set via [$box getTechVia]
+      }
+      if { [[$via getBottomLayer] getName] == $lower && [[$via getTopLayer] getName] == $upper } {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc boxes_overlap {a b} {
+  return [expr { [lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+                 && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3] }]
+}
+
 set core [$block getCoreArea]
 set lower_width [ord::microns_to_dbu $pdn_lower_strap_width]
 set lower_pitch [ord::microns_to_dbu $pdn_lower_strap_pitch]
@@ -67,6 +92,10 @@ set via [$tech findVia VIA89]
 set cut [ord::microns_to_dbu $cut_pitch]
 set cut_margin [ord::microns_to_dbu 0.06]
 set layer [$tech findLayer $lower_strap]
+# a cut's centre keeps half a cut and the deck's V8 spacing of 57 nm from
+# another via, and a strap piece under 1 um is not drawn
+set cut_spacing [ord::microns_to_dbu 0.08]
+set least_segment [ord::microns_to_dbu 1.0]
 
 set first_rail {}
 foreach net {VDD VSS} {
@@ -91,7 +120,16 @@ foreach inst [macro_instances] {
 
 set lower_straps 0
 set lower_vias 0
+set skipped_cuts 0
 foreach net {VDD VSS} {
+  # pdngen's stacks from the rails and the macro pins already pass M8 on this
+  # net's rails. A cut of this script that overlaps one of their V8 cuts makes
+  # a cut of no legal size (13,840 V8.W.1 markers in run 13), and a strap end
+  # inside one of their M8 pads leaves an edge shorter than the deck's 40 nm
+  # (M8.L.1), so cuts keep the deck's V8 spacing from those vias and a strap
+  # end inside a pad is carried to the pad's edge.
+  set stacks [via_boxes $net $lower_strap $upper_strap]
+  set pads [concat [via_boxes $net $lower_strap $upper_strap] [via_boxes $net M7 $lower_strap]]
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set upper_boxes [net_boxes $net $upper_strap]
   set center [dict get $lower_offsets $net]
@@ -124,26 +162,75 @@ foreach net {VDD VSS} {
       lappend segments [list $x [$core xMax]]
     }
 
+    set row_pads {}
+    foreach pad $pads {
+      if { [lindex $pad 1] < $y1 && [lindex $pad 3] > $y0 } {
+        lappend row_pads $pad
+      }
+    }
+    set row_stacks {}
+    foreach stack $stacks {
+      if { [lindex $stack 1] < $y1 + $cut_spacing && [lindex $stack 3] > $y0 - $cut_spacing } {
+        lappend row_stacks $stack
+      }
+    }
     foreach segment $segments {
       lassign $segment x0 x1
+      foreach pad $row_pads {
+        lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
+        if { $pad_x0 < $x0 && $x0 < $pad_x1 } {
+          set x0 $pad_x0
+        }
+        if { $pad_x0 < $x1 && $x1 < $pad_x1 } {
+          set x1 $pad_x1
+        }
+      }
+      if { $x1 - $x0 < $least_segment } {
+        continue
+      }
       odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
       incr lower_straps
 
-      # cuts where the strap crosses an M9 strap of its net
+      # cuts where the strap crosses an M9 strap of its net, clear of the
+      # stacks' cuts
       foreach box $upper_boxes {
         set cross_x0 [expr { max($x0, [lindex $box 0]) + $cut_margin }]
         set cross_x1 [expr { min($x1, [lindex $box 2]) - $cut_margin }]
+        if { $cross_x0 > $cross_x1 } {
+          continue
+        }
+        set crossing [list [expr { $cross_x0 - $cut_spacing }] [expr { $y0 - $cut_spacing }] \
+          [expr { $cross_x1 + $cut_spacing }] [expr { $y1 + $cut_spacing }]]
+        set near {}
+        foreach stack $row_stacks {
+          if { [boxes_overlap $stack $crossing] } {
+            lappend near $stack
+          }
+        }
         for {set via_x $cross_x0} {$via_x <= $cross_x1} {incr via_x $cut} {
           for {set via_y [expr { $y0 + $cut_margin }]} {$via_y <= $y1 - $cut_margin} {incr via_y $cut} {
-            odb::dbSBox_create $swire $via $via_x $via_y STRIPE
-            incr lower_vias
+            set clear [list [expr { $via_x - $cut_spacing }] [expr { $via_y - $cut_spacing }] \
+              [expr { $via_x + $cut_spacing }] [expr { $via_y + $cut_spacing }]]
+            set free 1
+            foreach stack $near {
+              if { [boxes_overlap $stack $clear] } {
+                set free 0
+                break
+              }
+            }
+            if { $free } {
+              odb::dbSBox_create $swire $via $via_x $via_y STRIPE
+              incr lower_vias
+            } else {
+              incr skipped_cuts
+            }
           }
         }
       }
     }
   }
 }
-puts "power grid: $lower_straps M8 strap segments, $lower_vias M8 to M9 cuts"
+puts "power grid: $lower_straps M8 strap segments, $lower_vias M8 to M9 cuts, $skipped_cuts cuts left out beside the stacks' cuts"
 
 # every supply pin on its net, and each net one connected grid
 set floating {}
