@@ -32,10 +32,14 @@ proc save_stage {database} {
 # holds it at 1, so the flow times the functional paths with it at 0. scan_en
 # switches only in scan shift, where the period is 10 ns and the port takes 30%
 # of it, so its paths to every scan flop and clock gate are bounded by the rest
-# of the shift period rather than by the core period.
+# of the shift period rather than by the core period. In shift the tester
+# drives rst_n against the clock, and the shift constraints give it a hold
+# check that the functional ones leave out (-99 ps in runs/10), so the flow
+# repairs that hold check too.
 proc set_flow_test_constraints {} {
   set_case_analysis 0 [get_ports scan_mode]
   set_max_delay 7000 -from [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports rst_n]
 }
 
 proc macro_instances {} {

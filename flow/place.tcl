@@ -4,6 +4,9 @@ load_stage $::env(BUILD)/3_1_scan.odb
 set block [ord::get_db_block]
 read_sdc $::env(SYNTH_SDC)
 source $platform_dir/setRC.tcl
+# the layer values fitted to this block's extraction replace the kit's for
+# wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
+source flow/layer_rc.tcl
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 
@@ -21,6 +24,12 @@ if { [file exists flow/scan_stitch.tcl] } {
 } else {
   puts "WARNING: flow/scan_stitch.tcl does not exist, SCAN CHAINS ARE NOT STITCHED"
 }
+
+# port buffers
+# every port that switches meets one buffer, placed at the port, so that the
+# block's edge timing and load do not depend on the logic behind it (49 ports
+# had none in runs/10); the clock ports get their buffers from the tree
+buffer_ports -inputs -outputs
 
 # electrical repair
 # tie cells are split before the parasitics are estimated, since the
