@@ -64,3 +64,11 @@ proc report_latency_spread {clock corner} {
     $clock $corner $count [expr { [lindex $times 0] * 1e12 }] [expr { $mean * 1e12 }] [expr { [lindex $times end] * 1e12 }] \
     [expr { [lindex $times [expr { $count / 20 }]] * 1e12 }] [expr { [lindex $times [expr { $count * 19 / 20 }]] * 1e12 }] $far]
 }
+
+# clock pin slew against the sign-off limit of 60 ps at the typical corner,
+# taken here at the slow corner, whose slews are about a third higher
+proc report_clock_slew {limit} {
+  set_max_transition $limit -clock_path [all_clocks]
+  puts "clock slew: [sta::max_slew_violation_count] pins over their limit, clock pins at $limit ps"
+  report_check_types -max_slew -violators -digits 1
+}

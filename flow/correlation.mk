@@ -52,18 +52,22 @@ correlation-bad: $(CORRELATION)/bad/estimate_nets.txt
 	@echo "correlation-bad: the layer values with M3 raised by 20% failed as they must"
 
 # stage margins
-# each stage writes its endpoint slacks; the bad case takes 100 ps more off
+# each stage writes its endpoint slacks at its end, and the clock tree and
+# global route also before their repair; the bad case takes 100 ps more off
 # every routed endpoint and must fail
-MARGIN_SLACKS ?= $(foreach stage,3_place 4_cts 5_1_groute 5_2_droute,$(BUILD)/$(stage)_endpoints.txt)
+MARGIN_SLACKS ?= $(foreach stage,3_place 4_cts 5_1_groute,$(BUILD)/$(stage)_endpoints.txt)
+MARGIN_NEXT_SLACKS ?= $(foreach stage,4_cts_before_repair 5_1_groute_before_repair 5_2_droute,$(BUILD)/$(stage)_endpoints.txt)
 
 margins:
 	@mkdir -p $(CORRELATION)
-	python3 flow/margins.py --plan doc/plan.rst --slacks $(MARGIN_SLACKS) --report $(CORRELATION)/margins.txt
+	python3 flow/margins.py --plan doc/plan.rst --slacks $(MARGIN_SLACKS) --next-slacks $(MARGIN_NEXT_SLACKS) \
+	  --report $(CORRELATION)/margins.txt
 
 margins-bad:
 	@mkdir -p $(CORRELATION)/bad
-	awk '/^#/ { print ; next } { print $$1, $$2 - 100 }' $(lastword $(MARGIN_SLACKS)) > $(CORRELATION)/bad/routed_endpoints.txt
-	! python3 flow/margins.py --plan doc/plan.rst --slacks $(wordlist 1,3,$(MARGIN_SLACKS)) $(CORRELATION)/bad/routed_endpoints.txt \
+	awk '/^#/ { print ; next } { print $$1, $$2 - 100 }' $(lastword $(MARGIN_NEXT_SLACKS)) > $(CORRELATION)/bad/routed_endpoints.txt
+	! python3 flow/margins.py --plan doc/plan.rst --slacks $(MARGIN_SLACKS) \
+	  --next-slacks $(wordlist 1,2,$(MARGIN_NEXT_SLACKS)) $(CORRELATION)/bad/routed_endpoints.txt \
 	  --report $(CORRELATION)/bad/margins.txt
 	grep '^global route .* FAIL' $(CORRELATION)/bad/margins.txt
 	@echo "margins-bad: routed slacks 100 ps lower failed as they must"

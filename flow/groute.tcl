@@ -4,6 +4,9 @@ load_corners $::env(BUILD)/4_cts.odb
 set block [ord::get_db_block]
 read_flow_constraints
 source $platform_dir/setRC.tcl
+# the layer values fitted to this block's extraction replace the kit's for
+# wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
+source flow/layer_rc.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
@@ -23,6 +26,8 @@ global_route \
 
 estimate_parasitics -global_routing
 report_stage groute_before_repair
+source flow/endpoints.tcl
+write_endpoint_slacks $::env(BUILD)/5_1_groute_before_repair_endpoints.txt 0 flow
 
 # repair at global route
 set groute_setup_margin 25
@@ -47,6 +52,9 @@ save_stage $::env(BUILD)/5_1_groute.odb
 
 source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/5_1_groute_endpoints.txt 0
+
+# clock pin slew on the global route's wires
+report_clock_slew 80
 
 # congestion map
 # the picture comes last, since a session has been seen to end after it

@@ -28,7 +28,9 @@ def read_margins(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
-    parser.add_argument("--slacks", required=True, nargs=4, help="place, clock tree, global route and routed endpoint files")
+    parser.add_argument("--slacks", required=True, nargs=3, help="endpoint files at the end of placement, clock tree and global route")
+    parser.add_argument("--next-slacks", required=True, nargs=3,
+                        help="endpoint files of the clock tree and global route before their repair, and of the detailed route")
     parser.add_argument("--report", required=True)
     parser.add_argument("--endpoints", type=int, default=1000)
     parser.add_argument("--share", type=float, default=95.0)
@@ -36,19 +38,21 @@ def main():
 
     margins = read_margins(arguments.plan)
     slacks = [read_endpoints(path) for path in arguments.slacks]
+    next_slacks = [read_endpoints(path) for path in arguments.next_slacks]
 
     # loss of each stage
     # the endpoints are the worst of the next stage, and a stage's loss on one
-    # is its slack there less the next stage's
-    lines = [f"setup slack lost to the next stage on its {arguments.endpoints} worst clk endpoints, func mode, slow corner", ""]
+    # is its slack there less the next stage's before that stage repairs, since
+    # a margin is there so that the next stage starts without a violation
+    lines = [f"setup slack lost to the next stage before its repair, on its {arguments.endpoints} worst clk endpoints, func mode, slow corner", ""]
     lines.append("stage         margin  loss at 95%  largest loss  covered  result")
     failed = False
     for index, stage in enumerate(STAGES):
         before = slacks[index]
-        after = slacks[index + 1]
+        after = next_slacks[index]
         worst = sorted(after, key=after.get)[:arguments.endpoints]
         if len(worst) < arguments.endpoints:
-            sys.exit(f"margins: {arguments.slacks[index + 1]} holds {len(worst)} endpoints, {arguments.endpoints} expected")
+            sys.exit(f"margins: {arguments.next_slacks[index]} holds {len(worst)} endpoints, {arguments.endpoints} expected")
         missing = [pin for pin in worst if pin not in before]
         losses = numpy.array([before[pin] - after[pin] for pin in worst if pin in before])
         covered = int((losses <= margins[stage]).sum())
