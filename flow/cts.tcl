@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 read_sdc $::env(SYNTH_SDC)
 source $platform_dir/setRC.tcl
+# the layer values fitted to this block's extraction replace the kit's for
+# wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
+source flow/layer_rc.tcl
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 
@@ -30,6 +33,38 @@ foreach inst [macro_instances] {
 set trunk_y [expr { ($band_bottom + $band_top) / 2 }]
 puts [format "cts: logic band from %.2f to %.2f um, trunk at %.2f um" \
   [ord::dbu_to_microns $band_bottom] [ord::dbu_to_microns $band_top] [ord::dbu_to_microns $trunk_y]]
+
+# macro clock gates
+# each SRAM's clock gate drives the macro's clock pin alone. Placed by the
+# logic around it, some stood 20 to 36 um from the pin, and the gate's output
+# slew reached 391 ps against its 320 ps limit (runs/10), so each gate moves
+# beside its macro's clock pin, outside the halo, and is legalised there.
+set halo [ord::microns_to_dbu $macros_halo]
+set moved_gates 0
+foreach inst [macro_instances] {
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set macro_box [$inst getBBox]
+  foreach iterm [[$pin getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set gate [$iterm getInst]
+    set master [$gate getMaster]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
+      set x [expr { [$macro_box xMin] - $halo - [$master getWidth] }]
+    } else {
+      set x [expr { [$macro_box xMax] + $halo }]
+    }
+    $gate setLocation $x [expr { $pin_y - [$master getHeight] / 2 }]
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+  }
+}
+detailed_placement
+puts "cts: $moved_gates macro clock gates moved beside their clock pins"
 
 # trunk
 # the clock enters on the west edge, where a root buffer drives the trunk
@@ -82,12 +117,14 @@ foreach tap $taps {
 global_connect
 
 # trunk wires
-# double width and spacing on the trunk's layers
+# double spacing on the trunk's layers at the layers' own width. Double width
+# gave widths that the deck allows on no layer from M4 to M7 (M*.W.3) and
+# jogs that break M5's rectangle rule (runs/10).
 set ndr_width {}
 set ndr_spacing {}
 foreach layer_name [lrange $tech_signal_layers 3 end] {
   set layer [$tech findLayer $layer_name]
-  lappend ndr_width $layer_name [expr { 2 * [ord::dbu_to_microns [$layer getWidth]] }]
+  lappend ndr_width $layer_name [ord::dbu_to_microns [$layer getWidth]]
   lappend ndr_spacing $layer_name [expr { 2 * [ord::dbu_to_microns [$layer getSpacing]] }]
 }
 create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
@@ -100,6 +137,7 @@ clock_tree_synthesis \
   -buf_list $tech_clock_buffers \
   -root_buf $tech_clock_root_buffer \
   -sink_clustering_enable \
+  -obstruction_aware \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -133,6 +171,8 @@ report_clock_skew -hold -scenes fast
 report_latency_spread clk slow
 report_latency_spread clk fast
 report_stage cts_before_repair
+source flow/endpoints.tcl
+write_endpoint_slacks $::env(BUILD)/4_cts_before_repair_endpoints.txt 0 flow
 
 # repair at both corners
 set cts_setup_margin 20
@@ -151,3 +191,6 @@ save_stage $::env(BUILD)/4_cts.odb
 
 source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/4_cts_endpoints.txt 0
+
+# clock pin slew, after the database is saved, since the limit stays with the session
+report_clock_slew 80
