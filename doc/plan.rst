@@ -611,7 +611,9 @@ enable is clocked through ``vrt_clock_gate``, an ``ICGx1`` whose test enable is 
 so that every flop shifts (design review R5). The ``func`` mode holds ``scan_en`` and
 ``scan_mode`` at 0. The ``shift`` mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free,
 so that every flop behind a clock gate is clocked and its shift path is timed (second review,
-case 2).
+case 2). In shift the tester drives ``rst_n`` against the clock, and the shift constraints
+give it a hold check that the functional ones leave out, so the flow's own constraints keep
+that hold check and every repair meets it.
 
 Floorplan
 ---------
@@ -638,6 +640,10 @@ The north pins follow the order of the interface document's north edge table, we
 which is the port order of the vector memory engine. The AHB, clock, reset and scan pins are
 on the west edge.
 
+Every port that switches meets one buffer at the port (``buffer_ports`` after global
+placement), so that the block's edge load and timing do not depend on the logic behind it.
+The clock ports are buffered by the tree.
+
 Power grid
 ----------
 
@@ -653,7 +659,12 @@ corner's 0.7 V. The M9 straps are 1.6 um wide at a pitch of 6.4 um for each net,
 the layer. The M8 straps are 0.36 um wide over the rails of their own net at a pitch of
 1.62 um, 22% of the layer for each net, and meet every M9 strap of their net with a via. The
 M8 straps are drawn by the flow's own script, because the grid generator does not place a
-horizontal strap layer directly above horizontal rails. Each macro's clock is gated by its
+horizontal strap layer directly above horizontal rails. The generator's stacks from the rails
+and the macro stripes already pass M8 on each net's rails, so the script's M8 to M9 cuts keep
+the deck's V8 spacing from the stacks' cuts, and a strap end that falls inside a stack's M8
+pad is carried to the pad's edge. Run 13 had drawn its cuts over the stacks' cuts, which made
+cuts of no legal size (13,840 ``V8.W.1`` markers) and edges shorter than the deck's 40 nm at
+the macro halos (``M8.L.1``). Each macro's clock is gated by its
 access enable, so an idle macro draws only leakage.
 
 Clock tree
@@ -663,9 +674,13 @@ The clock enters on the west edge, where a root buffer drives a trunk along the 
 logic band. The trunk ends in eight taps, each in the middle of an equal strip of the core,
 and every register and clock gate of ``clk`` hangs on the tap of its strip. The tree builder
 buffers the trunk and builds the tree below each tap, with wires estimated on M5 and M6, the
-layers that the tree uses. The trunk nets take a rule of double width and spacing. Each
+layers that the tree uses. The trunk nets take a rule of double spacing at the layers' own
+width; double width gave widths that the deck allows on no layer from M4 to M7. Each
 macro's clock pin is the only load of the clock gate in its wrapper, so the macros hang on the
-register tree through their gates and get no tree of their own.
+register tree through their gates and get no tree of their own. Before the tree is built,
+each of these gates is moved beside its macro's clock pin, outside the halo: placed by the
+logic around them, some stood 20 to 36 um from the pin, and their output slew broke the
+gate's 320 ps limit at the slow corner.
 
 Most flops sit behind one of the 293 clock gates, in groups of 1 to 800. The tree builder
 balances the gated branches against the ungated ones with delay buffers, which puts the mean
@@ -687,15 +702,19 @@ Wire estimates
 Before detailed routing the stages estimate wires with a resistance and a capacitance for
 each layer that are fitted to the extraction of this block. ``make rc-fit`` writes them to
 ``flow/layer_rc.tcl`` from the routed database. Every routed signal and clock net is
-extracted as sign-off extracts it, with the kit's rules and via resistances. The fit then
-solves by least squares for the values that turn each net's global route length on every
-layer into its extracted wire capacitance (ground and coupling, without pins) and
-resistance. The fit is made against the global route, not the detailed route, because the
-estimate multiplies the values by the global route's lengths, so the detours and layer
-changes of detailed routing are carried in the values. Vias keep the kit's resistance,
-which extraction also uses. A layer with under 1% of the wire takes the value of the
-nearest fitted layer. The single signal and clock values for placement are each class's
-extracted total over its routed length.
+extracted as sign-off extracts it, with the kit's rules and via resistances. Each net's
+extracted wire capacitance (ground and coupling, without pins) is shared out among its
+layers in proportion to its routed length on each, weighted by a least-squares fit over the
+nets, and a layer's capacitance is its share over the length that the global route puts on
+it. A fit over nets alone weighs every net alike, so the many short M2 nets set the values,
+and run 13's estimate put 35% too much capacitance on M2. The resistance comes from the
+least-squares fit, with vias at the kit's resistance, which extraction also uses; a layer
+with under 1% of the wire takes the resistance of the nearest fitted layer. The values are
+taken against the global route, not the detailed route, because the estimate multiplies
+them by the global route's lengths, so the detours and layer changes of detailed routing
+are carried in the values. The single signal and clock values for placement are each
+class's extracted total over its routed length. The stages from placement to the ECO round
+read ``flow/layer_rc.tcl`` over the kit's values; M8, M9 and the vias keep the kit's.
 
 ``make correlation`` runs the global router again on the routed netlist, estimates the wires
 from it with the fitted values, and compares the result with extraction. Extraction gives
@@ -717,12 +736,14 @@ the global router does not use it and the detailed router uses it only for pin a
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage repairs setup to a margin that covers the slack the next stage takes away.
-``make margins`` compares the endpoint slacks that each stage writes at its end, in func
-mode at the slow corner. A stage's loss on an endpoint is its slack there less the next
-stage's, taken on the 1,000 worst ``clk`` endpoints of the next stage. The margin must be
-at least the loss on 95% of them. The next stage after global route is the detailed route
-with extracted wires.
+Each stage repairs setup to a margin that covers the slack the next stage takes away, so
+that the next stage starts without a violation. ``make margins`` compares the endpoint slacks
+that each stage writes at its end, in func mode at the slow corner, with those that the next
+stage writes before its own repair, under the flow's constraints, which differ from func
+only on the scan enable's paths. A stage's loss on an endpoint is its slack there less the
+next stage's, taken on the 1,000 worst ``clk`` endpoints of the next stage. The margin must
+be at least the loss on 95% of them. The next stage after global route is the detailed route
+with extracted wires, before the ECO round.
 
 .. table::
 
@@ -736,3 +757,19 @@ with extracted wires.
    global route 25 ps  detailed routing and extraction differ from the estimate by up to
                        the 25 ps that the correlation allows on 95% of the endpoints
    ============ ====== =================================================================
+
+ECO round
+~~~~~~~~~
+
+The last violations are repaired on the routed database by ``flow/eco.tcl``, in the stage
+``5_3_eco``. It times the routed block on the parasitics that the detailed route stage
+extracted, repairs setup by sizing, threshold swaps and pin swaps (buffering needs a tree of
+global routes for each net, which the routed database no longer matches), and repairs hold
+with delay buffers, hold in shift on ``rst_n`` included. Every cell that the repair left
+alone is locked while the new and resized cells are legalised, so that the rest of the block
+keeps the placement that was timed. The global router routes the nets whose pins changed or
+moved, and the detailed router then routes every net again from its guides, as the detailed
+route stage did. Rerouting only the changed nets and keeping every other wire was tried on
+run 13's database: the router stopped once at a pin without an access point beside a new
+cell (DRT-1231), and once that net was rerouted too it stayed at about 600 markers for 28
+passes, shorts against kept wires that it would not move.

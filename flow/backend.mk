@@ -4,9 +4,9 @@ $(eval $(call openroad_stage,4_cts,flow/cts.tcl flow/port_skew.tcl $(BACKEND_INP
 $(eval $(call openroad_stage,5_1_groute,flow/groute.tcl $(BACKEND_INPUTS),$(BUILD)/4_cts.odb,,groute))
 $(eval $(call openroad_stage,5_2_droute,flow/droute.tcl $(BACKEND_INPUTS),$(BUILD)/5_1_groute.odb,,droute))
 $(eval $(call openroad_stage,5_3_eco,flow/eco.tcl $(BACKEND_INPUTS),$(BUILD)/5_2_droute.odb,,eco))
-# the ECO round does not yet complete on the routed database (runs/10), so the
-# finish stage starts from the detailed route; FINISH_FROM=5_3_eco puts it back
-FINISH_FROM ?= 5_2_droute
+# the finish stage starts from the ECO round; FINISH_FROM=5_2_droute finishes
+# the detailed route as it stands
+FINISH_FROM ?= 5_3_eco
 export FINISH_FROM
 $(eval $(call openroad_stage,final,flow/finish.tcl $(BACKEND_INPUTS),$(BUILD)/$(FINISH_FROM).odb,$(FINISH_FROM),finish))
 

@@ -4,6 +4,9 @@ load_corners $::env(BUILD)/5_2_droute.odb
 set block [ord::get_db_block]
 read_flow_constraints
 source $platform_dir/setRC.tcl
+# the layer values fitted to this block's extraction replace the kit's for
+# wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
+source flow/layer_rc.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
@@ -18,10 +21,13 @@ proc read_extraction {spef} {
 
 # extracted wires
 # the estimate is made first so that nets changed by the repair are estimated,
-# while every other net keeps its extracted parasitics
+# while every other net keeps the parasitics that the detailed route stage
+# extracted from this database
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
-read_extraction $::env(BUILD)/5_3_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/5_2_droute.spef
+}
 report_stage eco_before_repair
 
 set eco_setup_margin 0
@@ -36,10 +42,6 @@ if { $setup_met && $hold_met } {
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  set nets_before [dict create]
-  foreach net [$block getNets] {
-    dict set nets_before [$net getName] [llength [$net getITerms]]
-  }
 
   # repair on extracted wires
   # buffering needs a tree of global routes for each net, which the routed
@@ -48,40 +50,56 @@ if { $setup_met && $hold_met } {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  check_placement -verbose
 
-  # nets whose pins changed or moved lose their wires
-  set touched [dict create]
+  # legal placement
+  # the cells that the repair left alone are locked, so that only new and
+  # resized cells move and the rest of the block keeps the placement that was
+  # timed
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if { [dict exists $cells_before $name] && [dict get $cells_before $name] == $now } {
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
+         && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # detailed route
+  # the global router routes the nets whose pins changed or moved, and every
+  # signal and clock net is then routed again from its guides, as the
+  # detailed route stage routed it. On run 13's database, rerouting only the
+  # changed nets and keeping every other wire stopped once at a pin without
+  # an access point (DRT-1231) and then stayed at about 600 markers for 28
+  # passes, shorts against the kept wires that the router would not move.
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { ![$net isSpecial] && (![dict exists $nets_before $name]
-         || [dict get $nets_before $name] != [llength [$net getITerms]]) } {
-      dict set touched $name $net
-    }
-  }
-  dict for {name net} $touched {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
-
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] } {
+      incr added
+    } elseif { [lindex [dict get $cells_before $name] 0] != [[$inst getMaster] getName] } {
+      incr resized
+    }
+  }
+  puts "eco: $added cells added, $resized resized, $rerouted nets routed again"
   detailed_route \
     -output_drc $::env(BUILD)/5_3_eco_drc.rpt \
     -droute_end_iter 64 \
