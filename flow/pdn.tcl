@@ -127,9 +127,12 @@ foreach net {VDD VSS} {
   # a cut of no legal size (13,840 V8.W.1 markers in run 13), and a strap end
   # inside one of their M8 pads leaves an edge shorter than the deck's 40 nm
   # (M8.L.1), so cuts keep the deck's V8 spacing from those vias and a strap
-  # end inside a pad is carried to the pad's edge.
+  # end inside a pad, a via's or one of pdngen's own M8 pieces, is carried to
+  # the pad's edge (an M8 piece at a macro halo left 8 M8.L.1 markers in
+  # run 14).
   set stacks [via_boxes $net $lower_strap $upper_strap]
-  set pads [concat [via_boxes $net $lower_strap $upper_strap] [via_boxes $net M7 $lower_strap]]
+  set pads [concat [via_boxes $net $lower_strap $upper_strap] [via_boxes $net M7 $lower_strap] \
+    [net_boxes $net $lower_strap]]
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set upper_boxes [net_boxes $net $upper_strap]
   set center [dict get $lower_offsets $net]
