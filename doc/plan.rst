@@ -750,13 +750,24 @@ with extracted wires, before the ECO round.
    ============ ====== =================================================================
    stage        margin reason
    ============ ====== =================================================================
-   placement    30 ps  the tree replaces ideal clocks, which adds skew between launch and
-                       capture, and its buffers displace cells in legalisation
-   clock tree   20 ps  the global route replaces the placement's Steiner estimate with
-                       routed lengths, detours and layer values
-   global route 25 ps  detailed routing and extraction differ from the estimate by up to
-                       the 25 ps that the correlation allows on 95% of the endpoints
+   placement    100 ps the tree replaces ideal clocks. Run 14, built with 30 ps, lost
+                       51 ps on the median endpoint, about what the 5% late and early
+                       derates take on some 490 ps of clock latency, skew adds to that,
+                       and a clock gate's enable loses the gate's earlier clock (311 ps on
+                       the window loader's write gates). The loss at 95% was 100.1 ps.
+   clock tree   50 ps  the global route replaces the placement's Steiner estimate with
+                       routed lengths, detours and layer values. Run 14, built with 20 ps,
+                       lost 45.6 ps at 95%.
+   global route 25 ps  detailed routing and extraction differ from the estimate. Run 14
+                       lost 48.0 ps at 95%, since the estimate's slack is 18 ps better than
+                       extraction's on average (``make correlation``), so this margin is
+                       still short.
    ============ ====== =================================================================
+
+The placement and tree margins were raised after run 14 and tried on its scan netlist to the
+global route (run 14a): placement repair then resized 35 cells and added 15, the cell area
+at global route was 10,343.6 um2 against run 14's 10,342.4, and placement and the tree
+covered 95.1% and 99.8% of their next stages' 1,000 worst endpoints.
 
 ECO round
 ~~~~~~~~~

@@ -39,9 +39,9 @@ repair_tie_fanout -separation 2 $tech_tie_high/H
 estimate_parasitics -placement
 repair_design
 
-# setup repair to the stage margin
+# setup repair to the stage margin of doc/plan.rst, Stage margins
 set_flow_test_constraints
-set place_setup_margin 30
+set place_setup_margin 100
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # legal placement
