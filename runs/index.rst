@@ -26,12 +26,20 @@ decided something is named in the last column.
    13    d6f75d7    clock tree     +21.4     0          +7.5     --         --    10,387     ``10-first-full-pass.rst``
    13    d6f75d7    global route   -38.9     -192.6     -33.4    0          --    10,411     ``10-first-full-pass.rst``
    13    d6f75d7    sign-off       -37.1     -110.7     -99.0    0          13911 10,411     ``10-first-full-pass.rst``
+   14    80d4f34    clock tree     +14.7     0          +7.0     --         --    10,293     ``11-timing-closed-in-both-modes.rst``
+   14    80d4f34    global route   +15.3     0          +2.8     0          --    10,342     ``11-timing-closed-in-both-modes.rst``
+   14    80d4f34    ECO round      +5.6      0          +4.2     0          0     10,344     ``11-timing-closed-in-both-modes.rst``
+   14    80d4f34    sign-off       +5.6      0          +4.2     0          8     10,344     ``11-timing-closed-in-both-modes.rst``
+   14a   80d4f34+   global route   +18.6     0          +2.5     0          --    10,344     ``11-timing-closed-in-both-modes.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
 cell area from run 13. The sign-off row of run 13 gives the extracted slack of the whole
 sign-off run (setup in ``func`` at SS, hold the worst of both modes, which is in ``shift``)
-and the DRC markers that stock blocks do not have; the router left 6. Runs 1, 2, 5 and 6 had ``LANES``
+and the DRC markers that stock blocks do not have; the router left 6. The ECO row of run 14 gives the
+router's markers, and its sign-off row the deck's markers that stock blocks do not have.
+Run 14a ran placement, tree and global route from run 14's scan netlist with the placement
+and tree margins raised to 100 and 50 ps, which the flow took after run 14. Runs 1, 2, 5 and 6 had ``LANES``
 at 4, runs 3 and 4 at 3. Runs 5 and 6 ran the stage scripts of ae61c97 on the database of
 run 2. Runs 7 and 8 ran those scripts on the database of run 4, with ``LANES`` at 3. The lane-count trial is in ``03-lane-count.rst``. Run 3 ran from commit b6d6207 with
 the scatter unit's later edits already in the working tree, so it is not repeatable from a
