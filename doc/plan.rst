@@ -618,11 +618,14 @@ that hold check and every repair meets it.
 Floorplan
 ---------
 
-The core is sized from the synthesised cell area at 52% utilisation, macros included, in a
-2:1 rectangle with the long edge north. The first synthesis of the full RTL with ``LANES`` at
-4 gave 9,554 um2 of cells, and the 24 macros take 24 x 16.72 x 42.0 = 16,853 um2, so the core
-is 318.6 by 159.3 um. Scan insertion then replaces every flop by a larger scan flop, which
-brings the placed utilisation to about 55%.
+The core was sized at RTL freeze from the synthesised cell area at 52% utilisation, macros
+included, in a 2:1 rectangle with the long edge north, and is kept as a fixed outline since.
+The frozen netlist with ``LANES`` at 3 gave 8,151 um2 of cells, and the 24 macros take
+24 x 16.72 x 42.0 = 16,853 um2, so the core is 309.96 by 154.98 um in whole rows and sites.
+With the 2.16 um margin the die is 314.28 by 159.30 um, 50,065 um2, which is the outline
+limit. The floorplan stage prints the utilisation that the current netlist gives in that
+outline. Scan insertion then replaces every flop by a larger scan flop, which brings the
+placed utilisation to about 55%.
 
 The macros sit in two rows of 12. In each row they form six mirrored pairs whose pin edges
 face a shared channel of 14.4 um, which holds both banks' port registers. The backs of two

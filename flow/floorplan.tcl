@@ -5,8 +5,9 @@ read_liberty_views
 read_verilog $::env(BUILD)/synth.v
 link_design vrt
 
-# core size
-# the core is sized from the synthesised cells and the macros' own outlines
+# core outline
+# frozen at RTL freeze, when 52% of the first netlist's cells and macros gave
+# this core; the figure printed here is what the current netlist fills
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -19,26 +20,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-set core_area [expr { ($cell_area + $macro_area) / $floorplan_utilisation }]
 
-foreach library [[ord::get_db] getLibs] {
-  set site [$library findSite asap7sc7p5t]
-  if { $site != "NULL" } {
-    break
-  }
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-
-# whole rows tall and whole sites wide, with the width kept at twice the height
-set core_height [expr { $row_height * round(sqrt($core_area / $floorplan_aspect) / $row_height) }]
-set core_width [expr { $site_width * round($floorplan_aspect * $core_height / $site_width) }]
+set core_width $floorplan_core_width
+set core_height $floorplan_core_height
 set margin $floorplan_core_margin
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilisation %.1f %%, die %.1f um2" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr { 100 * ($cell_area + $macro_area) / ($core_width * $core_height) }] [expr { $die_width * $die_height }]]
 
 initialize_floorplan \
   -site asap7sc7p5t \

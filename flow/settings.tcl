@@ -1,7 +1,11 @@
 # floorplan
+# the outline was sized from the utilisation and aspect at RTL freeze and
+# is kept as a fixed figure since
 set floorplan_utilisation 0.52
 set floorplan_aspect 2.0
 set floorplan_core_margin 2.16
+set floorplan_core_width 309.96
+set floorplan_core_height 154.98
 set floorplan_west_column 30.0
 
 # pins

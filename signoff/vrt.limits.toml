@@ -72,3 +72,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lane_rate"
 min = 0.45
+
+# outline at RTL freeze: 52% starting utilisation, 2:1, core 309.96 by 154.98 um
+[[goal]]
+figure = "die_area_um2"
+max = 50065.0
