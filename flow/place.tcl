@@ -1,7 +1,10 @@
 source flow/load.tcl
 
-load_stage $::env(BUILD)/3_1_scan.odb
+load_stage $::env(BUILD)/3_2_gplace.odb
 set block [ord::get_db_block]
+
+# constraints and estimates
+# the database keeps none of these, so they are set as in flow/gplace.tcl
 read_sdc $::env(SYNTH_SDC)
 source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
@@ -10,32 +13,7 @@ source flow/layer_rc.tcl
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 
-# global placement
-# the cells fill about a third of the free rows, so congestion is left to the
-# report's global route estimate; routability-driven placement diverged here
-# and was dropped. The density stays below the stock value to leave room for
-# the tree and repair.
-set place_density 0.55
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-
-# scan chains are stitched by location once the flops are placed
-if { [file exists flow/scan_stitch.tcl] } {
-  source flow/scan_stitch.tcl
-} else {
-  puts "WARNING: flow/scan_stitch.tcl does not exist, SCAN CHAINS ARE NOT STITCHED"
-}
-
-# port buffers
-# every port that switches meets one buffer, placed at the port, so that the
-# block's edge timing and load do not depend on the logic behind it (49 ports
-# had none in runs/10); the clock ports get their buffers from the tree
-buffer_ports -inputs -outputs
-
 # electrical repair
-# tie cells are split before the parasitics are estimated, since the
-# estimate does not follow netlist edits
-repair_tie_fanout -separation 2 $tech_tie_low/L
-repair_tie_fanout -separation 2 $tech_tie_high/H
 estimate_parasitics -placement
 repair_design
 
