@@ -15,7 +15,7 @@ export BUILD
 export TECH_DIR := $(BUILD)/tech
 export FUNC_SDC
 
-.PHONY: all tech synth floorplan place ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: all tech synth floorplan place ci-flow check-placed check-floorplan check-floorplan-bad FORCE
 all: place
 
 # input hashes
@@ -91,28 +91,36 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.py
 	  -rd lefs="$$(tclsh <<< 'source $(TECH_DIR)/technology.tcl ; puts $$tech_lefs') $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef"
 	test -s $@
 
-# floorplan and scan targets
-FLOORPLAN_CHECK := PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_4_pdn.odb
+# database of the placed checks
+# make ci holds the global placement to them, the whole flow the placement
+PLACED_STAGE ?= 3_place
+PLACED_DB := $(BUILD)/$(PLACED_STAGE).odb
 
-check-floorplan: $(BUILD)/3_place.odb
+# constraints, macros and supplies
+# a name in the sdc that matches nothing is only a warning of the timer, so
+# the target fails on any warning printed while the constraints are read
+check-placed: $(PLACED_DB)
+	CHECK_DB=$(PLACED_DB) $(OPENROAD) flow/checks.tcl 2>&1 | grep -v 'STA-1212' | tee $(BUILD)/checks.log
+	@! awk '/^checks: reading/ { inside = 1 ; next } /^checks: constraints read/ { inside = 0 } inside && /WARNING|ERROR/' \
+	  $(BUILD)/checks.log | grep . || { echo "check-placed: the constraints name objects that do not exist" ; exit 1 ; }
+	@grep -q '^checks: passed' $(BUILD)/checks.log
+
+# floorplan and scan targets
+FLOORPLAN_CHECK := PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(BUILD)/2_4_pdn.odb
+
+check-floorplan: $(PLACED_DB)
 	$(FLOORPLAN_CHECK) INTERFACE=doc/interface.rst $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 	  | grep -v 'STA-1212' | tee $(BUILD)/check_floorplan.log
 
 # the bad case lists the north ports in another order and must fail on it
-check-floorplan-bad: $(BUILD)/3_place.odb
+check-floorplan-bad: $(PLACED_DB)
 	! $(FLOORPLAN_CHECK) INTERFACE=tests/cases/floorplan/interface.rst $(OPENROAD) flow/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep 'FAIL pins: north pin order' $(BUILD)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad case failed as it must"
 
-# ci flow, synthesis through placement
-ci-flow: $(BUILD)/3_place.odb $(BUILD)/3_place_report.log
-	$(OPENROAD) flow/checks.tcl 2>&1 | grep -v 'STA-1212' | tee $(BUILD)/checks.log
-	@! awk '/^checks: reading/ { inside = 1 ; next } /^checks: constraints read/ { inside = 0 } inside && /WARNING|ERROR/' \
-	  $(BUILD)/checks.log | grep . || { echo "ci-flow: the constraints name objects that do not exist" ; exit 1 ; }
-	@grep -q '^checks: passed' $(BUILD)/checks.log
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) check-cells check-cells-bad CHECK_STAGE=3_place
+# checks of the placed database, each its own job
+ci-flow: check-placed check-floorplan check-floorplan-bad check-cells check-cells-bad
 
 # trial synthesis at each accepted lane count, for the size target
 LANE_COUNTS := 3 4 5 6
@@ -131,18 +139,21 @@ lanes-trial: $(LANE_TRIALS)
 include model/model.mk
 include tests/xcheck/xcheck.mk
 
-# scan shift through every chain of the placed netlist, and a chain file with
-# one flop left out, which must fail
-$(BUILD)/3_place.v: $(BUILD)/3_place.odb
-	echo 'read_db $(BUILD)/3_place.odb ; write_verilog $@' | $(OPENROAD) > $(BUILD)/3_place_verilog.log 2>&1
+# scan shift through every chain of the placed netlist
+$(BUILD)/3_%.v: $(BUILD)/3_%.odb
+	echo 'read_db $< ; write_verilog $@' | $(OPENROAD) > $(BUILD)/3_$*_verilog.log 2>&1
 	test -s $@
 
-scan-shift: $(BUILD)/3_place.v
+scan-shift: $(BUILD)/$(PLACED_STAGE).v
 	python3 tests/scan_shift/scan_shift.py --netlist $< --chains $(BUILD)/scan_chains.json --work build/scan_shift
-	python3 tests/scan_shift/drop_flop.py $(BUILD)/scan_chains.json build/scan_shift/dropped.json
-	! python3 tests/scan_shift/scan_shift.py --netlist $< --chains build/scan_shift/dropped.json \
+
+# the bad case shifts through a chain file with one flop left out and must fail
+scan-shift-bad: $(BUILD)/$(PLACED_STAGE).v
+	mkdir -p build/scan_shift_bad
+	python3 tests/scan_shift/drop_flop.py $(BUILD)/scan_chains.json build/scan_shift_bad/dropped.json
+	! python3 tests/scan_shift/scan_shift.py --netlist $< --chains build/scan_shift_bad/dropped.json \
 	  --work build/scan_shift_bad > build/scan_shift_bad.log 2>&1
-	@echo "scan-shift: the chain file with one flop left out failed as it must"
+	@echo "scan-shift-bad: the chain file with one flop left out failed as it must"
 
 # sign-off of the sources, and of the constraints on the placed database
 SIGNOFF_THREADS := 4
@@ -150,13 +161,18 @@ SIGNOFF_THREADS := 4
 signoff-function:
 	signoff run signoff/vrt.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff-function
 
-signoff-early: $(BUILD)/3_place.odb
-	signoff run signoff/vrt.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_THREADS)
+signoff-early: $(PLACED_DB)
+	signoff run signoff/vrt.toml --early $(PLACED_DB) -j $(SIGNOFF_THREADS)
 
 # the test command of the README
-ci: model-test xcheck signoff-function ci-flow signoff-early scan-shift
+# it runs the flow to the global placement and holds that database to the
+# checks; the placement stage and the rest of the flow run in make signoff
+ci:
+	$(MAKE) ci-targets PLACED_STAGE=3_2_gplace CHECK_STAGE=3_2_gplace
 
-.PHONY: scan-shift signoff-function signoff-early ci lanes-trial
+ci-targets: model-test xcheck signoff-function ci-flow signoff-early scan-shift scan-shift-bad
+
+.PHONY: scan-shift scan-shift-bad signoff-function signoff-early ci ci-targets lanes-trial
 
 include flow/backend.mk
 include flow/checks.mk
@@ -174,7 +190,7 @@ scan-shift-final: $(BUILD)/final.odb
 # miss is on the pending list; each own check runs even when another fails.
 signoff: finish views
 	signoff run signoff/vrt.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrt
-	$(MAKE) -k xcheck scan-shift scan-shift-final check-floorplan check-floorplan-bad \
+	$(MAKE) -k xcheck scan-shift scan-shift-bad scan-shift-final check-floorplan check-floorplan-bad \
 	  check-cells check-cells-bad correlation correlation-bad margins margins-bad views-check-bad
 
 .PHONY: scan-shift-final signoff

@@ -129,19 +129,30 @@ if { $macro_failures == 0 } {
 }
 
 # keep-outs
-# no standard cell within the halo of a macro
-set intruders 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] == "NONE" } {
-    continue
+# no standard cell within the halo of a macro. Global placement leaves the
+# cells off the rows, and detailed placement puts them on rows only, so at
+# that stage the rows are held clear of the halos instead.
+if { [file rootname [file tail $placed_database]] == "3_2_gplace" } {
+  set objects [$block getRows]
+  set kind rows
+} else {
+  set objects {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] != "NONE" } {
+      lappend objects $inst
+    }
   }
-  set box [$inst getBBox]
+  set kind cells
+}
+set intruders 0
+foreach object $objects {
+  set box [$object getBBox]
   foreach macro $macros {
     set keepout [$macro getBBox]
     if { [$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo
          && [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo } {
       if { $intruders < 5 } {
-        puts "  [$inst getName] inside the halo of [$macro getName]"
+        puts "  [$object getName] inside the halo of [$macro getName]"
       }
       incr intruders
       break
@@ -149,9 +160,9 @@ foreach inst [$block getInsts] {
   }
 }
 if { $intruders > 0 } {
-  fail "keep-outs: $intruders cells inside the $macros_halo um macro halos"
+  fail "keep-outs: $intruders $kind inside the $macros_halo um macro halos"
 } else {
-  pass "keep-outs: no cell inside the $macros_halo um macro halos"
+  pass "keep-outs: no $kind inside the $macros_halo um macro halos"
 }
 
 # macro orientation

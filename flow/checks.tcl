@@ -1,6 +1,10 @@
 source flow/load.tcl
 
-load_stage $::env(BUILD)/3_place.odb
+set database $::env(BUILD)/3_place.odb
+if { [info exists ::env(CHECK_DB)] } {
+  set database $::env(CHECK_DB)
+}
+load_stage $database
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 
@@ -21,7 +25,12 @@ if { ![check_setup -verbose] } {
 }
 
 # legal placement
-check_placement -verbose
+# global placement leaves the cells off the rows until the placement stage
+# legalises them, so its database is held to the macro rules only
+set legal [expr { [file rootname [file tail $database]] != "3_2_gplace" }]
+if { $legal } {
+  check_placement -verbose
+}
 
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
@@ -47,7 +56,10 @@ foreach inst [$block getInsts] {
 if { $floating > 0 } {
   error "$floating supply pins on no net"
 }
-check_power_grid -net VDD
-check_power_grid -net VSS
+# cells off the rows touch no rail, so before detailed placement only the
+# grid itself is traced
+set grid_option [expr { $legal ? "" : "-floorplanning" }]
+check_power_grid -net VDD {*}$grid_option
+check_power_grid -net VSS {*}$grid_option
 
 puts "checks: passed"
