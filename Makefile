@@ -45,11 +45,13 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/vrt/base
 SYNTH_INPUTS := flow/synth.mk $(RTL_FILES) $(SYNTH_SDC) $(TECH_DIR)/dont_use.txt
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(RTL_FILES),$(TECH_DIR)/dont_use.txt))
 
+# ORFS makes the netlist and its sdc as two targets of one yosys recipe,
+# which parallel jobs would run twice at once, so its make runs one job
 $(BUILD)/synth.v: $(HASH_DIR)/synth.sha | $(TECH_DIR)/dont_use.txt
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL under rtl/" ; exit 1 ; }
 	@test -f $(SYNTH_SDC) || { echo "synthesis: $(SYNTH_SDC) is missing" ; exit 1 ; }
 	rm -rf $(ORFS_WORK)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth.mk WORK_HOME=$(ORFS_WORK) \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth.mk WORK_HOME=$(ORFS_WORK) \
 	  NUM_CORES=$(THREADS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
 	  DONT_USE_CELLS="$$(grep -v '^#' $(TECH_DIR)/dont_use.txt)" synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -128,7 +130,7 @@ LANE_TRIALS := $(foreach lanes,$(LANE_COUNTS),build/lanes/$(lanes)/cells.txt)
 
 build/lanes/%/cells.txt: flow/synth.mk $(RTL_FILES) $(SYNTH_SDC) $(TECH_DIR)/dont_use.txt
 	rm -rf build/lanes/$*
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth.mk WORK_HOME=build/lanes/$* \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth.mk WORK_HOME=build/lanes/$* \
 	  NUM_CORES=2 RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) VERILOG_TOP_PARAMS="LANES $*" \
 	  DONT_USE_CELLS="$$(grep -v '^#' $(TECH_DIR)/dont_use.txt)" synth > build/lanes/$*.log 2>&1
 	grep -E 'cells$$' build/lanes/$*/reports/asap7/vrt/base/synth_stat.txt | tail -1 > $@
