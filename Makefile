@@ -191,8 +191,36 @@ scan-shift-final: $(BUILD)/final.odb
 # project's own checks on the final database. The command exits 0 while every
 # miss is on the pending list; each own check runs even when another fails.
 signoff: finish views
-	signoff run signoff/vrt.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrt
+	status=0 ; signoff run signoff/vrt.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrt || status=1 ; \
 	$(MAKE) -k xcheck scan-shift scan-shift-bad scan-shift-final check-floorplan check-floorplan-bad \
-	  check-cells check-cells-bad correlation correlation-bad margins margins-bad views-check-bad
+	  check-cells check-cells-bad correlation correlation-bad margins margins-bad views-check-bad \
+	  clock-slew clock-slew-bad || status=1 ; \
+	exit $$status
 
 .PHONY: scan-shift-final signoff
+
+# register clock pin slew at TT on the wires of the tree, global route and
+# detailed route stages, against sign-off's limit
+CLOCK_SLEW_STAGES := 4_cts 5_1_groute 5_2_droute
+$(BUILD)/4_cts_estimate_slow.spef: $(BUILD)/4_cts.odb
+$(BUILD)/5_1_groute_estimate_slow.spef: $(BUILD)/5_1_groute.odb
+$(BUILD)/5_2_droute.spef: $(BUILD)/5_2_droute.odb
+clock_slew_spef = $(if $(filter 5_2_droute,$(1)),$(BUILD)/$(1).spef,$(BUILD)/$(1)_estimate_slow.spef)
+
+$(BUILD)/%_clock_slew.log: $(BUILD)/%.odb flow/clock_slew.tcl
+	CLOCK_SLEW_DB=$< CLOCK_SLEW_SPEF=$(call clock_slew_spef,$*) $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $@.new
+	mv $@.new $@
+
+clock-slew: $(foreach stage,$(CLOCK_SLEW_STAGES),$(BUILD)/$(stage)_clock_slew.log)
+
+# the bad case gives the check every wire at ten times its resistance and
+# capacitance and must fail on it
+clock-slew-bad: $(BUILD)/4_cts.odb flow/clock_slew.tcl
+	awk '/^\*(CAP|RES)$$/ { scale = 1 ; print ; next } /^\*/ { scale = 0 } scale && NF >= 3 { $$NF = $$NF * 10 } { print }' \
+	  $(call clock_slew_spef,4_cts) > $(BUILD)/clock_slew_bad.spef
+	! CLOCK_SLEW_DB=$< CLOCK_SLEW_SPEF=$(BUILD)/clock_slew_bad.spef $(OPENROAD) flow/clock_slew.tcl \
+	  > $(BUILD)/clock_slew_bad.log 2>&1
+	grep 'clock slew: FAIL' $(BUILD)/clock_slew_bad.log
+	@echo "clock-slew-bad: the heavier wires failed as they must"
+
+.PHONY: clock-slew clock-slew-bad

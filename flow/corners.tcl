@@ -65,10 +65,69 @@ proc report_latency_spread {clock corner} {
     [expr { [lindex $times [expr { $count / 20 }]] * 1e12 }] [expr { [lindex $times [expr { $count * 19 / 20 }]] * 1e12 }] $far]
 }
 
-# clock pin slew against the sign-off limit of 60 ps at the typical corner,
-# taken here at the slow corner, whose slews are about a third higher
-proc report_clock_slew {limit} {
-  set_max_transition $limit -clock_path [all_clocks]
-  puts "clock slew: [sta::max_slew_violation_count] pins over their limit, clock pins at $limit ps"
-  report_check_types -max_slew -violators -digits 1
+# mean clock arrival by segment of the tree, at the slow corner
+# the trunk ends at the tap buffers, and a gated register's branch passes its
+# clock gate; registers of hclk have no tap and are left out
+proc report_latency_segments {} {
+  set sums [dict create tap 0.0 gate 0.0 gated 0.0 ungated 0.0]
+  set counts [dict create tap 0 gate 0 gated 0 ungated 0]
+  set arrival {}
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set tap ""
+    set gate ""
+    set term $iterm
+    for {set depth 0} {$depth < 50 && $tap == ""} {incr depth} {
+      set driver [[$term getNet] getFirstOutput]
+      if { $driver == "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match clock_tap_* [$inst getName]] } {
+        set tap [$inst getName]/Y
+      } elseif { [string match ICG* $master] } {
+        if { $gate == "" } {
+          set gate [$inst getName]/GCLK
+        }
+        set term [$inst findITerm CLK]
+      } else {
+        set term [$inst findITerm A]
+      }
+      if { $term == "NULL" } {
+        break
+      }
+    }
+    if { $tap == "" } {
+      continue
+    }
+    foreach name [list $tap $gate] {
+      if { $name != "" && ![dict exists $arrival $name] } {
+        dict set arrival $name [get_property [get_pins $name] arrival_max_rise]
+      }
+    }
+    set register [get_property $pin arrival_max_rise]
+    dict set sums tap [expr { [dict get $sums tap] + [dict get $arrival $tap] }]
+    dict incr counts tap
+    if { $gate != "" } {
+      dict set sums gate [expr { [dict get $sums gate] + [dict get $arrival $gate] - [dict get $arrival $tap] }]
+      dict set sums gated [expr { [dict get $sums gated] + $register - [dict get $arrival $gate] }]
+      dict incr counts gate
+      dict incr counts gated
+    } else {
+      dict set sums ungated [expr { [dict get $sums ungated] + $register - [dict get $arrival $tap] }]
+      dict incr counts ungated
+    }
+  }
+  if { [dict get $counts tap] == 0 } {
+    error "report_latency_segments: no register reached a tap"
+  }
+  foreach key {tap gate gated ungated} {
+    set mean($key) [expr { [dict get $counts $key] ? [dict get $sums $key] / [dict get $counts $key] : 0.0 }]
+  }
+  puts [format "latency segments clk slow: port to tap %.1f ps over %d registers; %d gated, tap to gate output %.1f, gate to register %.1f ps; %d ungated, tap to register %.1f ps" \
+    $mean(tap) [dict get $counts tap] [dict get $counts gated] $mean(gate) $mean(gated) [dict get $counts ungated] $mean(ungated)]
 }

@@ -157,6 +157,52 @@ foreach net $trunk_nets {
 }
 puts "cts: [llength $trunk_nets] trunk nets"
 
+# leaf buffers
+# the tree builder leaves some leaf buffers in the macro channels, up to 80 um
+# from a compact group of registers, and those leaf nets broke the clock pin
+# slew limit at TT once routed (runs/12). Each buffer whose loads are all
+# register or gate clock pins moves to the middle of those loads.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set buffer [$driver getInst]
+  if { [lsearch -exact $tech_clock_buffers [[$buffer getMaster] getName]] < 0
+       || [string match clock_* [$buffer getName]] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { $iterm == $driver } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![$iterm isClocked] || [[$inst getMaster] isBlock] } {
+      set xs {}
+      break
+    }
+    set box [$inst getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  set master [$buffer getMaster]
+  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr moved_leaves
+}
+puts "cts: $moved_leaves leaf buffers moved to the middle of their loads"
+
 # clock-tree legalisation
 detailed_placement
 
@@ -170,6 +216,7 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_latency_spread clk slow
 report_latency_spread clk fast
+report_latency_segments
 report_stage cts_before_repair
 source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/4_cts_before_repair_endpoints.txt 0 flow
@@ -192,5 +239,5 @@ save_stage $::env(BUILD)/4_cts.odb
 source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/4_cts_endpoints.txt 0
 
-# clock pin slew, after the database is saved, since the limit stays with the session
-report_clock_slew 80
+# wires of the estimate, for the clock pin slew at TT (flow/clock_slew.tcl)
+estimate_parasitics -placement -spef_file $::env(BUILD)/4_cts_estimate.spef

@@ -32,7 +32,10 @@ write_endpoint_slacks $::env(BUILD)/5_1_groute_before_repair_endpoints.txt 0 flo
 # repair at global route
 set groute_setup_margin 25
 set groute_hold_margin 10
-repair_design
+# run 15 ended with 3 pins up to 8 ps over the 320 ps slew limit at SS after
+# routing, so the last repair on estimates keeps 10% in hand
+set groute_slew_margin 10
+repair_design -slew_margin $groute_slew_margin
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $groute_hold_margin
 global_route -start_incremental
@@ -53,8 +56,8 @@ save_stage $::env(BUILD)/5_1_groute.odb
 source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/5_1_groute_endpoints.txt 0
 
-# clock pin slew on the global route's wires
-report_clock_slew 80
+# wires of the estimate, for the clock pin slew at TT (flow/clock_slew.tcl)
+estimate_parasitics -global_routing -spef_file $::env(BUILD)/5_1_groute_estimate.spef
 
 # congestion map
 # the picture comes last, since a session has been seen to end after it

@@ -3,8 +3,10 @@
 # from it loses setup or hold at the pin. A late register, or a clock gate that
 # clocks only port registers, moves one buffer up its branch of the tree, and a
 # buffer left without loads is removed.
+# six rounds, since one move gains 20 to 35 ps and three left run 14's vin_open
+# register 49 ps late behind its branch's delay buffers (runs/12)
 set port_skew_limit 20e-12
-set port_skew_rounds 3
+set port_skew_rounds 6
 
 proc port_registers {clock} {
   set ports {}
@@ -58,7 +60,7 @@ proc move_up {iterm} {
 
 foreach clock {clk hclk} {
   set registers [port_registers $clock]
-  for {set round 0} {$round < $port_skew_rounds} {incr round} {
+  for {set round 0} {$round <= $port_skew_rounds} {incr round} {
     estimate_parasitics -placement
     lassign [::clock_arrival::measure $clock] name pins means
     set mean [dict get $means slow]
@@ -72,7 +74,8 @@ foreach clock {clk hclk} {
         lappend late [sta::sta_to_db_inst [get_cells $register]]
       }
     }
-    if { [llength $late] == 0 } {
+    if { [llength $late] == 0 || $round == $port_skew_rounds } {
+      puts "port skew: $clock after round $round, [llength $late] port registers late by more than [expr { $port_skew_limit * 1e12 }] ps"
       break
     }
 
