@@ -118,6 +118,10 @@ module vrt_tb;
   int vin_gap_percent = 0;
   int vout_stall_percent = 0;
 
+  // after this beat of every tile, vout_ready is held low for 64 to 255 cycles
+  int vout_hold_beat = -1;
+  int vout_hold_cycles = 0;
+
   // case data
   logic [31:0] index_words [0:MAX_INDEX-1];
   logic [47:0] descriptors [0:MAX_TILES-1];
@@ -482,6 +486,8 @@ module vrt_tb;
           alive = still;
         end
         out_beat = out_beat + 1;
+        if (out_beat == vout_hold_beat)
+          vout_hold_cycles = 64 + int'(vout_random % 192);
         if (out_beat == TILE_BEATS) begin
           play_last_out_edge[out_position] = clk_edges;
           if (!play_undefined[out_position]) begin
@@ -515,8 +521,12 @@ module vrt_tb;
       out_beat = 0;
       tiles_since_core_reset = 0;
       stall_cycles = 0;
+      vout_hold_cycles = 0;
       vout_ready <= 1'b0;
     end else if (!rst_n) begin
+      vout_ready <= 1'b0;
+    end else if (vout_hold_cycles > 0) begin
+      vout_hold_cycles = vout_hold_cycles - 1;
       vout_ready <= 1'b0;
     end else begin
       vout_ready <= int'(vout_random % 100) >= vout_stall_percent;
@@ -1249,6 +1259,7 @@ module vrt_tb;
         desc_gap_percent = 50;
         vin_gap_percent = 30;
         vout_stall_percent = 40;
+        vout_hold_beat = 200;
         test_stream();
       end
       "edges": begin
