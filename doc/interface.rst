@@ -250,7 +250,9 @@ While the fabric domain is in reset, ``hreadyout`` is high and ``hresp`` is OKAY
 transfer is taken. The slave takes an address phase in the first ``hclk`` cycle after the
 fabric reset ends. The fabric reset sets the staging registers, the held set and STATUS to their reset
 values and clears a pending commit. STATUS reads 0 until the first snapshot after the fabric
-reset has been kept, which takes at least four ``hclk`` cycles.
+reset has been kept, which takes at least four ``hclk`` cycles. The core takes no snapshot while
+it is in reset, so when both resets are asserted together STATUS reads 0 at least until the core
+reset has ended.
 
 A reset of one domain alone leaves the other running. If it falls during a configuration copy,
 the core discards the copy and requests a new one, and if it falls during a status snapshot,

@@ -878,6 +878,21 @@ module vrt_tb;
     check_status_cleared(0);
   endtask
 
+  // from the first hclk cycle after the fabric reset, while rst_n is still low, STATUS must read 0, because
+  // the fabric reset cleared it and the core takes no snapshot in its own reset
+  task automatic read_status_in_core_reset(input int reads);
+    if (ahb_busy)
+      fail("the bench holds the ahb bus in the first hclk cycle after the fabric reset");
+    ahb_clear();
+    for (int i = 0; i < reads; i++)
+      ahb_add_read(STATUS, 1'b0, '0);
+    ahb_execute(1'b1);
+    for (int i = 0; i < reads; i++)
+      if (op_rdata[i] !== 32'h0)
+        fail($sformatf("STATUS reads %h in hclk cycle %0d after the fabric reset, while the core is still in reset, expected 0",
+                       op_rdata[i], i));
+  endtask
+
   // waits for a clk edge count from now, then a random part of a cycle
   task automatic wait_clk(input int cycles);
     repeat (cycles)
@@ -953,7 +968,8 @@ module vrt_tb;
     finish_run();
   endtask
 
-  // rst_n mid-traffic, restart on a tile that is not a row start, then a quiet reset and both resets together
+  // rst_n mid-traffic, restart on a tile that is not a row start, a quiet reset, both resets together, and
+  // both in the power-up order
   task automatic test_core_reset();
     start_run(0);
     wait (tiles_received >= 1);
@@ -996,6 +1012,28 @@ module vrt_tb;
         play_segment(3, 1'b1);
       end
     join
+    wait_output_done();
+    check_status();
+
+    // both resets as at power-up, with rst_n held until after hresetn
+    wait_clk(test_draw(100));
+    rst_n = 1'b0;
+    core_resets = core_resets + 1;
+    fork
+      begin
+        fabric_reset_pulse(FABRIC_RESET_CYCLES);
+        read_status_in_core_reset(24);
+      end
+      begin
+        repeat (2)
+          @(posedge clk);
+        play_segment(3, 1'b1);
+      end
+    join
+    commit_config(0, 1'b0);
+    wait_clk(test_draw(8));
+    rst_n = 1'b1;
+    epoch_at_last_load = epoch_confirmed;
     finish_run();
   endtask
 
