@@ -161,7 +161,8 @@ puts "cts: [llength $trunk_nets] trunk nets"
 # the tree builder leaves some leaf buffers in the macro channels, up to 80 um
 # from a compact group of registers, and those leaf nets broke the clock pin
 # slew limit at TT once routed (runs/12). Each buffer whose loads are all
-# register or gate clock pins moves to the middle of those loads.
+# register or gate clock pins moves to the middle of those loads, with the
+# dummy loads that the builder hung on it for balance.
 set moved_leaves 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -178,11 +179,16 @@ foreach net [$block getNets] {
   }
   set xs {}
   set ys {}
+  set dummies {}
   foreach iterm [$net getITerms] {
     if { $iterm == $driver } {
       continue
     }
     set inst [$iterm getInst]
+    if { [string match clkload* [$inst getName]] } {
+      lappend dummies $inst
+      continue
+    }
     if { ![$iterm isClocked] || [[$inst getMaster] isBlock] } {
       set xs {}
       break
@@ -199,6 +205,10 @@ foreach net [$block getNets] {
   set master [$buffer getMaster]
   $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
   $buffer setPlacementStatus PLACED
+  foreach dummy $dummies {
+    $dummy setLocation [expr { $x - [[$dummy getMaster] getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+    $dummy setPlacementStatus PLACED
+  }
   incr moved_leaves
 }
 puts "cts: $moved_leaves leaf buffers moved to the middle of their loads"
