@@ -691,10 +691,30 @@ arrival at about 510 ps at the slow corner with 95% of the registers within 26 p
 scan chains take each gated group whole, so that a shift path between neighbours sees only
 the skew inside one branch.
 
+The builder places each leaf buffer at the centre of its sub-region of the tree and then
+legalises it. Where that centre falls in a macro row, the buffer lands in a channel, and in
+run 14 some leaf buffers stood 50 to 80 um from a compact group of registers. Those leaf nets
+broke the clock pin slew limit of 60 ps at TT once routed. Each buffer whose loads are all
+register or gate clock pins is therefore moved to the middle of its loads, together with the
+dummy loads that the builder hung on it for balance, before the tree is legalised and timed.
+``make clock-slew`` checks the register clock pins against 60 ps at TT on the wires of the
+tree, global route and detailed route stages. The estimates of the first two read low, so
+the detailed route's extraction is the one that counts.
+
 The port budgets count from the mean arrival. After the tree, ``flow/port_skew.tcl`` moves
 any port register that is clocked more than 20 ps after the mean one buffer up its branch,
-and moves a clock gate instead where all of its loads are such registers. The constraints
-are then read again with the tree built, and timing and hold are repaired at both corners.
+and moves a clock gate instead where all of its loads are such registers. One move gains 20
+to 35 ps, and a register behind the delay buffers of an ungated branch needs more than three,
+so the step runs up to six rounds and measures the arrivals after the last one. The
+constraints are then read again with the tree built, and timing and hold are repaired at
+both corners.
+
+In run 14 the mean arrival at the slow corner was split into 244 ps from the port to the
+taps, then 189 ps from the tap to the gate output and 88 ps from the gate to the register
+for the 11,999 gated registers, and 274 ps from the tap for the 887 ungated ones. The stage
+prints this split (``report_latency_segments``). The trunk cannot be shortened by driving it
+from the middle of the band, because the port is on the west edge and the farthest tap stays
+about 310 um of wire away either way.
 
 Timing closure
 --------------
@@ -757,20 +777,22 @@ with extracted wires, before the ECO round.
                        51 ps on the median endpoint, about what the 5% late and early
                        derates take on some 490 ps of clock latency, skew adds to that,
                        and a clock gate's enable loses the gate's earlier clock (311 ps on
-                       the window loader's write gates). The loss at 95% was 100.1 ps.
+                       the window loader's write gates). Run 15 lost 99.9 ps at 95%, with
+                       the same largest loss at a gate enable (311.8 ps).
    clock tree   50 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 14, built with 20 ps,
-                       lost 45.6 ps at 95%.
-   global route 25 ps  detailed routing and extraction differ from the estimate. Run 14
-                       lost 48.0 ps at 95%, since the estimate's slack is 18 ps better than
-                       extraction's on average (``make correlation``), so this margin is
-                       still short.
+                       lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most).
+   global route 25 ps  detailed routing and extraction differ from the estimate. Run 15
+                       lost 30.3 ps at 95% (93.8 ps at most), so this margin covers 89.8%
+                       of the endpoints and is still short. The estimate's slack is 16 ps
+                       better than extraction's on average (``make correlation``), which
+                       is most of the loss.
    ============ ====== =================================================================
 
 The placement and tree margins were raised after run 14 and tried on its scan netlist to the
-global route (run 14a): placement repair then resized 35 cells and added 15, the cell area
-at global route was 10,343.6 um2 against run 14's 10,342.4, and placement and the tree
-covered 95.1% and 99.8% of their next stages' 1,000 worst endpoints.
+global route (run 14a), and then held in the full run 15. The placement margin is set by the
+gates' enables, whose gates are clocked earlier than their registers once the tree is built;
+placement does not yet see that early clock.
 
 ECO round
 ~~~~~~~~~
