@@ -31,10 +31,6 @@ hold check. The top must not declare the clocks as a group that would hide these
 Both clocks must run during either reset. In scan shift both are driven at 100 MHz through the
 same ports.
 
-The port budgets count from the mean arrival of the clock at the block's registers. The top's
-clock tree must therefore reach the engine's port registers with the same latency as the mean
-latency of the block's own tree.
-
 Resets
 ------
 
@@ -53,9 +49,12 @@ Resets
    ========= ===================================== =============== ============================
 
 When both resets are asserted together, as at power-up, ``rst_n`` must not be released before
-``hresetn``. The core asks for its first configuration copy as soon as its reset ends, and the
-held set that it copies is cleared only by the fabric reset. A reset of one domain alone may be
-asserted at any time, also in the middle of traffic or of a handshake.
+``hresetn``. At power-up the top must start both clocks with both resets low, keep ``hresetn``
+low for at least 4 ``hclk`` cycles and ``rst_n`` for at least 4 ``clk`` cycles, release
+``hresetn`` on an ``hclk`` edge, and release ``rst_n`` at the same time or later. The core asks
+for its first configuration copy as soon as its reset ends, and the held set that it copies is
+cleared only by the fabric reset. A reset of one domain alone may be asserted at any time, also
+in the middle of traffic or of a handshake.
 
 After ``rst_n`` the core clears both tile buffers before ``vin_ready`` and ``desc_ready`` rise,
 and the engine must restart both streams at a tile boundary with a descriptor and the beats
@@ -65,36 +64,157 @@ tile holds columns that were loaded before the reset.
 In ``scan_mode`` both reset synchronisers are bypassed, so that the tester drives the internal
 resets directly from the pins.
 
-Ports
------
+Pins
+----
 
-The SoC top must provide the following at the ports.
+The signal pins are on the die edge, M5 on the north edge and M4 on the west edge, each a
+shape of the layer's minimum width (0.024 um) and 0.096 um long, on a routing track. Positions
+are the centres of the pin shapes, in um from the lower left corner of the die, which is
+314.28 by 159.30 um. The north pins are in the port order of the vector memory engine, west to
+east, each bus with bit 0 first, from the end of the west column to the east end of the core.
+The west pins are listed north to south, with the AHB slave north of the middle of the logic
+band, the clocks and resets at its middle, and the scan ports south of it. Each bus has bit 0
+at its north end. ``vrt.lef`` gives every pin. The tables were written by ``make pin-table``
+from the final database of run 14, and ``make views`` fails when they no longer match the
+database.
 
-- The vector memory engine abuts the north edge. Its inputs arrive at most 400 ps after the
-  clock edge, and it needs the block's outputs at least 450 ps before the next one. The
-  block is timed with ``BUFx4_ASAP7_75t_L`` driving every input and a load of 5 fF on every
-  north port.
-- The AHB-Lite interconnect drives ``hsel`` from its decoder for a 4 KiB region and ``hready``
-  from the bus. The inputs, ``hresetn`` among them, arrive at most 1.2 ns after the ``hclk``
-  edge, and the outputs are needed 1.1 ns before the next one, with a load of 10 fF.
-- ``scan_en`` and ``scan_mode`` are held at 0 in functional operation.
-- The north pins are on M5 and the west pins on M4. Signals inside the block route on M1 to
-  M7, and power is on M8 and M9.
+.. include:: pins.rst
+
+North edge abutment
+-------------------
+
+The vector memory engine abuts the north edge of the die at y = 159.30 um, with no channel
+between the two blocks, so the top can neither reorder nor buffer these signals. Each engine
+pin must lie on M5 at exactly the x of the block pin that it meets, and reach the shared edge,
+so that the two pin shapes join by abutment. The engine must keep its other M5 shapes at least
+the M5 spacing from the block's pins across the edge. The block's abstract obstructs every
+layer over its whole area, so the top routes nothing over it.
+
+The supply straps cross the same edge. The block was signed off with feeds at both ends of
+every M9 strap, so the engine (or the top's grid above it) must carry ``VDD`` and ``VSS`` to the
+north ends of the block's M9 straps at the x positions of the supply pins table.
+
+Port budgets
+------------
+
+The SoC top must meet the following at the ports. Every budget counts from the mean arrival of
+the clock at the block's registers, so the top's clock tree must reach the engine's and the
+fabric's port registers with the same latency as the mean latency of the block's own tree.
+``vrt_func.sdc`` and ``vrt_shift.sdc`` name the register whose clock arrival is nearest that
+mean as the reference pin of every budget.
+
+.. table:: Port budgets
+   :name: integration-budgets
+
+   ================================= ===== ===== ======== ======== =====
+   ports                             mode  clock input    output   load
+   ================================= ===== ===== ======== ======== =====
+   ``vin_*``, ``desc_*``, ``vout_*`` func  clk   400 ps   450 ps   5 fF
+   AHB slave, ``hresetn`` included   func  hclk  1.2 ns   1.1 ns   10 fF
+   ``scan_in``, ``scan_out``         func  clk   272.7 ps 272.7 ps 10 fF
+   ``rst_n``                         func  clk   909 ps   --       10 fF
+   AHB slave                         shift hclk  3 ns     3 ns     10 fF
+   every other port but the clocks   shift clk   3 ns     3 ns     10 fF
+   ================================= ===== ===== ======== ======== =====
+
+An input figure is the latest arrival after the clock edge, and the earliest is 0. An output
+figure is the time before the next edge at which the top needs the output, and the top's hold
+check on an output is at 0. The driver assumed on every input is ``BUFx4_ASAP7_75t_L``. In
+``shift`` every port is at 30% of the 10 ns shift period. ``rst_n`` is bounded by one core
+period with ``set_max_delay -ignore_clock_latency`` and has no hold check in ``func``, because
+it enters through its synchroniser. In ``shift`` the tester drives it against ``clk``, so it
+then has a hold check like every other input.
+
+The AHB-Lite interconnect drives ``hsel`` from its decoder for a 4 KiB region and ``hready``
+from the bus. ``scan_en`` and ``scan_mode`` are held at 0 in functional operation.
+
+Output timing
+~~~~~~~~~~~~~
+
+The timing models give the clock-to-output of every output from the ``clk`` or ``hclk`` pin of
+the block, the block's clock tree included, at the smallest load of their tables. The figures
+below come from the models of run 14, as ``make views`` prints them in
+``build/vrt/views/views_check.log``.
+
+.. table:: Clock-to-output of run 14
+   :name: integration-clock-to-output
+
+   ============== ===== ==== ================= =================
+   output         clock pins SS, 0.63 V, 100 C FF, 0.77 V, 0 C
+   ============== ===== ==== ================= =================
+   ``vin_ready``  clk   1    815.5 ps          509.7 ps
+   ``desc_ready`` clk   1    809.1 ps          506.0 ps
+   ``vout_valid`` clk   1    796.0 ps          501.2 ps
+   ``vout_data``  clk   80   532.5 to 599.0 ps 323.3 to 353.5 ps
+   ``scan_out``   clk   16   605.8 to 797.9 ps 368.3 to 487.2 ps
+   ``hrdata``     hclk  29   313.5 to 399.2 ps 178.5 to 227.6 ps
+   ``hreadyout``  hclk  1    280.1 ps          161.5 ps
+   ``hresp``      hclk  1    300.5 ps          167.0 ps
+   ============== ===== ==== ================= =================
+
+The figures include the insertion delay of the block's clock tree, about 510 ps of ``clk`` at
+the slow corner (*Vector retimer*, Clock tree), which the top's tree matches at the engine's
+port registers, so the engine sees about 300 ps of ``vin_ready`` after its own clock edge
+against the 459 ps that the output budget leaves. ``hrdata`` has 29 pins with an arc, since
+bits 27, 29 and 31 are constant. Hold at the top is checked with the fast figures.
 
 Power
 -----
 
-The block has one supply, ``VDD``, with ground ``VSS``. Its supply pins are the vertical M9
-straps, 1.6 um wide at a pitch of 6.4 um for each net, and the top's grid connects to them
-where they meet the core edge. The block's grid is sized so that its own static drop stays
-within 3% of the supply from those edges. The drop of the top's grid to the block edge adds to
-it, so the top must keep its own share of the chip's drop budget separate from the block's.
+The block has one supply, ``VDD``, with ground ``VSS``, and no power switch or second domain.
+Its supply pins are the vertical M9 straps of the supply pins table, 1.6 um wide at a pitch of
+6.4 um for each net, which run from the south to the north edge of the core. Below them the grid
+has horizontal M8 straps of 0.36 um over the rails of their own net at a pitch of 1.62 um, via
+stacks from M9 down to the M1 and M2 rails and to the macros' M4 supply stripes, and no other
+supply wire. Signals are on M1 to M7 only, so the top may run its own grid on M8 and M9 of the
+area around the block but nothing over it.
+
+The top's grid must feed the block at the ends of its straps on the core edge: both ends of
+every M9 strap on the south and north core edges (y = 2.16 and 157.14 um), and both ends of
+every M8 strap on the west and east core edges (x = 2.16 and 312.12 um). These are the feed points of sign-off, which ``flow/power_sources.tcl`` finds in
+the database and writes to ``signoff/power_sources.toml``. A top that feeds fewer of them
+raises the drop above the figure below.
+
+.. table:: Static drop
+   :name: integration-drop
+
+   ============================ ==========================================================
+   figure                       value
+   ============================ ==========================================================
+   power at the workload rate   87.8 mW at the typical corner, the macros at 2 mW each
+                                added to their Liberty power (run 14)
+   static drop                  1.65% of VDD (11.6 mV at 0.7 V), from the feed points
+                                above (run 14)
+   limit of the block           3% of VDD
+   share of the block's limit   55%, so 1.35% of VDD is left for the top's grid from the
+                                bumps to the block edge if the chip's limit is 3%
+   ============================ ==========================================================
+
+The drop of the top's grid to the block edge adds to the block's own, since the two are in
+series, so the top must keep its own share of the chip's drop budget and give the block at
+least its measured figure. The figures are those of run 14 and must be replaced by those of
+the run that is handed off.
 
 Scan
 ----
 
 Every flop is a scan flop except the two flops of each reset synchroniser. The flops are on
 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by one flop at most.
+Run 14 has 13,034 scan flops.
+
+.. table:: Scan chains of run 14
+   :name: integration-chains
+
+   ========== ======= ======== ============== =====================================
+   chains     flops   inverts  domains        lockup latch
+   ========== ======= ======== ============== =====================================
+   0          815     yes      hclk, then clk ``scan_lockup_0_0_latch``
+   1 to 9     815     yes      clk            --
+   10 to 15   814     no       clk            --
+   ========== ======= ======== ============== =====================================
+
+A chain of an odd length inverts, because every flop drives its chain from its inverting
+output.
 
 .. table:: Scan modes
    :name: integration-scan
@@ -114,8 +234,7 @@ The chains are stitched after global placement, in placement order. Each chain h
 of one domain after another. The ``hclk`` flops lead, because ``scan_out`` is timed against
 ``clk`` and every chain therefore ends on a ``clk`` flop. Where a chain passes from ``hclk`` to
 ``clk`` flops it has a lockup latch (``DLLx1``), clocked by ``hclk`` and open while ``hclk`` is
-low. No chain ends on the first flop of a synchroniser. Every flop drives its chain from its
-inverting output, so a chain inverts once for each flop. Scan inputs and outputs are timed at
+low. No chain ends on the first flop of a synchroniser. Scan inputs and outputs are timed at
 30% of the shift period.
 
 The stitch writes ``build/vrt/scan_chains.json``, which lists for every chain its ports, its
@@ -141,37 +260,51 @@ The macro is the kit's ``fakeram_256x64``: 256 words of 64 bits, one read/write 
 mask, 16.72 by 42.0 um, pins on one long edge on M4, and M1 to M4 obstructed. Each instance is
 ``u_macro`` inside the ``vrt_sram`` wrapper, whose clock is gated by its access enable. The kit gives the
 macro a typical timing view and no layout. Timing on macro paths is therefore an estimate, and
-the GDS holds the macro cells empty, to be filled with the memory layout at chip assembly.
+the GDS refers to the macro cell without a structure for it, to be filled with the memory
+layout at chip assembly.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the block into ``build/vrt/views/`` from the final database
 and checks them. The netlist, the parasitics and the constraints belong together, because the
-constraints name registers of that netlist.
+constraints and the parasitics name instances and nets of that netlist. Every text view names
+the script and the database that generated it in its first lines.
 
 .. table:: Views
    :name: integration-views
 
-   ============== ================ ================================================ ===========
-   view           file             how it is made                                   corner
-   ============== ================ ================================================ ===========
-   layout         ``vrt.gds``      copy of ``build/vrt/final.gds`` (``make gds``),
-                                   with the kit's cell layouts and empty macro
-                                   cells
-   abstract       ``vrt.lef``      ``write_abstract_lef -bloat_occupied_layers``
-   timing model   ``vrt_slow.lib`` ``write_timing_model`` with the extracted        SS, 0.63 V,
-                                   parasitics, propagated clocks and the slow       100 C
-                                   libraries alone
-   timing model   ``vrt_fast.lib`` as above, with the fast libraries alone          FF, 0.77 V,
-                                                                                    0 C
-   netlist        ``vrt.v``        ``write_verilog`` without fill and tap cells
-   parasitics     ``vrt.spef``     copy of ``build/vrt/final.spef``, extracted by   both
-                                   the finish stage with the kit's rules
-   constraints    ``vrt.sdc``      ``constraints/func.sdc`` read on the final       both
-                                   database with the extracted parasitics and
-                                   written by OpenSTA ``write_sdc``
-   ============== ================ ================================================ ===========
+   ============ ====================== ======================================== ============
+   view         file                   how it is made                           corner
+   ============ ====================== ======================================== ============
+   layout       ``vrt.gds``            copy of ``build/vrt/final.gds``
+                                       (``make gds``), with the kit's cell
+                                       layouts and references to the macro
+   abstract     ``vrt.lef``            ``write_abstract_lef``
+                                       with ``-bloat_occupied_layers``
+   netlist      ``vrt.v``              ``write_verilog`` without fill and tap
+                                       cells
+   parasitics   ``vrt_single_rc.spef`` copy of ``build/vrt/final.spef``,        both, one RC
+                                       extracted by the finish stage with the   corner
+                                       kit's ``rcx_patterns.rules``
+   constraints  ``vrt_func.sdc``       ``constraints/func.sdc`` read on the     both
+                                       final database with the parasitics and
+                                       written by OpenSTA ``write_sdc``
+   constraints  ``vrt_shift.sdc``      as above, from ``constraints/shift.sdc`` both
+   timing model ``vrt_slow.lib``       ``write_timing_model`` in ``func`` with  SS, 0.63 V,
+                                       the parasitics, propagated clocks and    100 C
+                                       the slow libraries alone
+   timing model ``vrt_fast.lib``       as above, with the fast libraries alone  FF, 0.77 V,
+                                                                                0 C
+   pin table    ``vrt_pins.rst``       ``flow/pin_table.tcl`` from the database
+   ============ ====================== ======================================== ============
+
+The kit gives one set of extraction rules, ``rcx_patterns.rules``, with a single model, so there
+is no maximum or minimum RC corner. The finish stage extracts with that model, and sign-off
+and these views use the same parasitics at the slow and the fast corner. The file says so in
+its name and its first lines. Only the cells change between the corners, so wire delay is not
+bounded at either corner, and the top should add its own margin for wire variation if it needs
+one.
 
 The abstract obstructs every layer that holds a shape, M1 to M9 and the threshold voltage
 layers, over the extent of the block's shapes. The signal pins are on M5 on the north edge and
@@ -180,28 +313,68 @@ straps lie under the obstruction.
 
 Each timing model is written in a session that holds only the libraries of its own corner,
 because with both corners loaded OpenSTA gives the fast model the slow clock-to-output and would
-hide hold misses at the top. The models are written from ``vrt.sdc`` without its input drivers,
-since ``write_timing_model`` would otherwise add the driver of the clock port to every arc. The
-setup, hold and clock-to-output values count from the ``clk`` and ``hclk`` pins and include the
-block's clock insertion delay, so an input shows a negative setup and a positive hold. Port
-delays, loads and derates do not enter a model, so the top applies its own derates. Functional
-case analysis holds ``scan_en`` and ``scan_mode`` at 0, so these two have no arcs, and neither
-have inputs that no register samples or outputs that a constant drives. The supply ports
-are ``pg_pin`` groups at the library's nominal voltage. The macros have a typical view only, so
-arcs through them are estimates at both corners.
+hide hold misses at the top. The models are written from ``vrt_func.sdc`` without its input
+drivers, since ``write_timing_model`` would otherwise add the driver of the clock port to every
+arc. The setup, hold and clock-to-output values count from the ``clk`` and ``hclk`` pins and
+include the block's clock insertion delay, so an input shows a negative setup and a positive
+hold. The supply ports are ``pg_pin`` groups at the library's nominal voltage.
 
-``vrt.sdc`` holds the functional constraints as sign-off reads them. The port budgets count from
-the register whose clock arrival is nearest the mean at both corners, and the file names that
-register's clock pin with ``-reference_pin``. The reasons for the exceptions are the comments of
-``constraints/flow.sdc``, which ``write_sdc`` does not carry over.
+Each constraints file holds one mode as sign-off reads it. The port budgets count from the
+register whose clock arrival is nearest the mean at both corners, and the file names that
+register's clock pin with ``-reference_pin``. ``vrt_func.sdc`` holds ``scan_mode`` and
+``scan_en`` at 0. ``vrt_shift.sdc`` holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so
+shift and capture are both timed with it.
 
-The check reads the abstract back into OpenROAD and both models into OpenSTA. Every port of
-*Vector retimer interface* must be present with its direction, the pins on their edge layers and
-M1 to M7 obstructed, and each model must have setup, hold and clock-to-output arcs from ``clk``
-and from ``hclk``. The two models must have the same arcs, with a lower clock-to-output at the
-fast corner on every output, and ``vrt.sdc`` must read on ``vrt.v`` without a warning.
-``make views-check-bad`` gives the check the two models swapped, and it must fail.
+The check reads every view back. Every text view must name its generator. Each constraints file
+must read on ``vrt.v`` without a warning and hold ``scan_mode`` as its source does. The
+parasitics must say that they are the single RC corner and annotate every driver of ``vrt.v``
+that has a load. The GDS must hold the structure ``vrt`` and refer to the macro. The abstract
+must have every port of *Vector retimer interface* with its direction, the pins on their edge
+layers and M1 to M7 obstructed. Each model must have setup, hold and clock-to-output arcs from
+``clk`` and from ``hclk``, name its corner and mark the macro timing as an estimate, and the
+two models must have the same arcs, with a lower clock-to-output at the fast corner on every
+output. The pin tables of this document must match the database. ``make views-check-bad``
+gives the check the two models swapped, and it must fail.
 
 For a trial, ``VIEWS_STAGE=3_place`` makes the views of an earlier stage. Such views are timed
 on placement estimates, with ideal clocks before the clock tree, have no GDS and are not for
 hand-off.
+
+What the views leave out or estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Limits of the views
+   :name: integration-view-limits
+
+   =================================== ==========================================================
+   item                                reason
+   =================================== ==========================================================
+   timing through the SRAM macros is   the kit gives ``fakeram_256x64`` a typical view only
+   an estimate                         (0.7 V, 25 C), which both corners read. The constraints
+                                       derate it by 10% instead of 5%, and each model says in
+                                       its header and its library ``comment`` that figures
+                                       through a macro are estimates.
+   one RC corner                       the kit has a single extraction model, as above
+   macro layout                        the kit has no layout of the macro, so the GDS refers to
+                                       ``fakeram_256x64`` without a structure for it, to be
+                                       filled with the memory layout at chip assembly
+   no model of the ``shift`` mode      the models are of ``func``. Scan is timed at the top flat,
+                                       with ``vrt.v``, the parasitics and ``vrt_shift.sdc``.
+   ports without an arc                ``scan_en`` and ``scan_mode``, which ``func`` holds at 0,
+                                       the inputs that no register samples
+                                       (``desc_data[47:20]``, ``htrans[0]``,
+                                       ``hwdata[31:27]``) and the outputs that a constant drives
+                                       (``hrdata[27]``, ``[29]`` and ``[31]``)
+   paths inside the block              a model has only the arcs at its ports. The crossings
+                                       between ``clk`` and ``hclk`` and every register to
+                                       register path were signed off in the block.
+   port delays, loads, derates         ``write_timing_model`` leaves them out, so the top applies
+                                       its own derates and loads
+   reasons of the exceptions           ``write_sdc`` drops comments. The reasons are those of
+                                       ``constraints/flow.sdc`` and ``constraints/shift.sdc``.
+   drivers without a load              1,100 drivers in run 14, such as unread inputs, unused
+                                       macro outputs and the tree's dummy loads, have no wire
+                                       and so no parasitics
+   power                               the models carry no power. The block's power is that of
+                                       its sign-off (87.8 mW in run 14).
+   =================================== ==========================================================
