@@ -234,8 +234,8 @@ The chains are stitched after global placement, in placement order. Each chain h
 of one domain after another. The ``hclk`` flops lead, because ``scan_out`` is timed against
 ``clk`` and every chain therefore ends on a ``clk`` flop. Where a chain passes from ``hclk`` to
 ``clk`` flops it has a lockup latch (``DLLx1``), clocked by ``hclk`` and open while ``hclk`` is
-low. No chain ends on the first flop of a synchroniser. Scan inputs and outputs are timed at
-30% of the shift period.
+low. No chain ends on the first flop of a synchroniser. The scan ports' budgets are in the
+port budgets table.
 
 The stitch writes ``build/vrt/scan_chains.json``, which lists for every chain its ports, its
 length, whether it inverts, its domains, its lockup latches and its flops in shift order. The
