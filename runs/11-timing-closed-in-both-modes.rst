@@ -17,9 +17,9 @@ changed:
   stage up to the ECO round;
 - the ECO round, which now completes (below), so the finish stage starts from it.
 
-.. image:: vrt_final.png
-   :width: 600
-   :alt: routed vrt of run 14, supply grid hidden
+The layout picture and the congestion map in ``runs/`` are now run 15's
+(``12-frozen-outline-and-clock-leaves.rst``); run 15 has the same floorplan and its global
+route the same layer use to 0.3%.
 
 Stages
 ------
@@ -45,10 +45,6 @@ lost 34 ps of setup and 41 ps of hold from the tree to the detailed route; run 1
 and 8 ps. The global route congestion map is ``vrt_groute_congestion.png``: no overflow,
 M2 35%, M3 35%, M4 22%, M5 13%, M6 5% and M7 0.3% in use, with the densest area in the
 band at about x = 90 um, between the two window fields.
-
-.. image:: vrt_groute_congestion.png
-   :width: 600
-   :alt: routing congestion after global route, run 14
 
 Detailed routing fell from 19,084 markers after the first pass to 2,734, 1,784, 80 and 1,
 and ended at 0 in 46 minutes.

@@ -31,6 +31,12 @@ decided something is named in the last column.
    14    80d4f34    ECO round      +5.6      0          +4.2     0          0     10,344     ``11-timing-closed-in-both-modes.rst``
    14    80d4f34    sign-off       +5.6      0          +4.2     0          8     10,344     ``11-timing-closed-in-both-modes.rst``
    14a   80d4f34+   global route   +18.6     0          +2.5     0          --    10,344     ``11-timing-closed-in-both-modes.rst``
+   15    8a9a111    clock tree     +14.7     0          +7.0     --         --    10,297     ``12-frozen-outline-and-clock-leaves.rst``
+   15    8a9a111    global route   +20.0     0          +5.6     0          --    10,344     ``12-frozen-outline-and-clock-leaves.rst``
+   15    8a9a111    ECO round      +14.9     0          +1.4     0          0     10,347     ``12-frozen-outline-and-clock-leaves.rst``
+   15    8a9a111    sign-off       +14.9     0          +1.4     0          0     10,347     ``12-frozen-outline-and-clock-leaves.rst``
+   16    38bce8a    clock tree     +13.3     0          +7.9     --         --    10,301     ``12-frozen-outline-and-clock-leaves.rst``
+   16    38bce8a    global route   +24.4     0          +6.8     0          --    10,352     ``12-frozen-outline-and-clock-leaves.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -44,3 +50,26 @@ at 4, runs 3 and 4 at 3. Runs 5 and 6 ran the stage scripts of ae61c97 on the da
 run 2. Runs 7 and 8 ran those scripts on the database of run 4, with ``LANES`` at 3. The lane-count trial is in ``03-lane-count.rst``. Run 3 ran from commit b6d6207 with
 the scatter unit's later edits already in the working tree, so it is not repeatable from a
 commit.
+Run 15 ran the whole flow with the outline frozen at RTL freeze, and trial 16 ran placement,
+tree and global route from run 15's scan database with the leaf buffer and port skew changes
+of 38bce8a.
+
+Correlation and margins
+-----------------------
+
+Each full run's routed database against the requirements' figures: the share of the 1,000
+worst ``clk`` endpoints whose estimated slack falls within 25 ps of the extracted one (95%
+needed), the largest wire capacitance difference of any layer (5% allowed), and the setup
+slack that each stage's next stage loses at 95% of those endpoints against the stage's
+margin. Run 13 had no layer fit.
+
+.. table::
+
+   ===== ============ =========== ================== ================== ==================
+   run   slack within worst layer placement loss     tree loss          global route loss
+         25 ps        capacitance against margin     against margin     against margin
+   ===== ============ =========== ================== ================== ==================
+   13    92.8%        +34.7% (M2) 113 against 30     53 against 20      6.5 against 25
+   14    83.3%        +2.5%       100.1 against 30   45.6 against 20    48.0 against 25
+   15    82.3%        +2.0% (M6)  99.9 against 100   28.0 against 50    30.3 against 25
+   ===== ============ =========== ================== ================== ==================
