@@ -179,8 +179,9 @@ shift does not dominate, so the chains were not reordered.
 Trial 16
 --------
 
-Trial 16 ran placement, tree and global route from run 15's scan database with the scripts
-of 38bce8a, which is a3c95ee with the dummy-load change. Placement in two stages gave run
+Trial 16 ran placement, tree and global route from run 15's scan database with the stage
+scripts of a2739f1 (the run's checkout differed from it only in the testbench and one
+sentence of the interface document). Placement in two stages gave run
 15's placement exactly (the same slack, cells and endpoints). The tree stage moved 1,481
 leaf buffers.
 
