@@ -75,7 +75,7 @@ east, each bus with bit 0 first, from the end of the west column to the east end
 The west pins are listed north to south, with the AHB slave north of the middle of the logic
 band, the clocks and resets at its middle, and the scan ports south of it. Each bus has bit 0
 at its north end. ``vrt.lef`` gives every pin. The tables were written by ``make pin-table``
-from the final database of run 14, and ``make views`` fails when they no longer match the
+from the final database of run 15, and ``make views`` fails when they no longer match the
 database.
 
 .. include:: pins.rst
@@ -133,23 +133,23 @@ Output timing
 
 The timing models give the clock-to-output of every output from the ``clk`` or ``hclk`` pin of
 the block, the block's clock tree included, at the smallest load of their tables. The figures
-below come from the models of run 14, as ``make views`` prints them in
+below come from the models of run 15, as ``make views`` prints them in
 ``build/vrt/views/views_check.log``.
 
-.. table:: Clock-to-output of run 14
+.. table:: Clock-to-output of run 15
    :name: integration-clock-to-output
 
    ============== ===== ==== ================= =================
    output         clock pins SS, 0.63 V, 100 C FF, 0.77 V, 0 C
    ============== ===== ==== ================= =================
-   ``vin_ready``  clk   1    815.5 ps          509.7 ps
-   ``desc_ready`` clk   1    809.1 ps          506.0 ps
-   ``vout_valid`` clk   1    796.0 ps          501.2 ps
-   ``vout_data``  clk   80   532.5 to 599.0 ps 323.3 to 353.5 ps
-   ``scan_out``   clk   16   605.8 to 797.9 ps 368.3 to 487.2 ps
-   ``hrdata``     hclk  29   313.5 to 399.2 ps 178.5 to 227.6 ps
-   ``hreadyout``  hclk  1    280.1 ps          161.5 ps
-   ``hresp``      hclk  1    300.5 ps          167.0 ps
+   ``vin_ready``  clk   1    782.3 ps          505.7 ps
+   ``desc_ready`` clk   1    768.7 ps          498.2 ps
+   ``vout_valid`` clk   1    772.5 ps          503.9 ps
+   ``vout_data``  clk   80   536.2 to 603.1 ps 326.8 to 357.1 ps
+   ``scan_out``   clk   16   609.8 to 799.6 ps 372.7 to 483.1 ps
+   ``hrdata``     hclk  29   310.5 to 394.9 ps 177.1 to 224.9 ps
+   ``hreadyout``  hclk  1    282.5 ps          162.6 ps
+   ``hresp``      hclk  1    299.4 ps          166.4 ps
    ============== ===== ==== ================= =================
 
 The figures include the insertion delay of the block's clock tree, about 510 ps of ``clk`` at
@@ -182,9 +182,9 @@ raises the drop above the figure below.
    figure                       value
    ============================ ==========================================================
    power at the workload rate   87.8 mW at the typical corner, the macros at 2 mW each
-                                added to their Liberty power (run 14)
+                                added to their Liberty power (run 15)
    static drop                  1.65% of VDD (11.6 mV at 0.7 V), from the feed points
-                                above (run 14)
+                                above (run 15)
    limit of the block           3% of VDD
    share of the block's limit   55%, so 1.35% of VDD is left for the top's grid from the
                                 bumps to the block edge if the chip's limit is 3%
@@ -192,7 +192,7 @@ raises the drop above the figure below.
 
 The drop of the top's grid to the block edge adds to the block's own, since the two are in
 series, so the top must keep its own share of the chip's drop budget and give the block at
-least its measured figure. The figures are those of run 14 and must be replaced by those of
+least its measured figure. The figures are those of run 15 and must be replaced by those of
 the run that is handed off.
 
 Scan
@@ -200,9 +200,9 @@ Scan
 
 Every flop is a scan flop except the two flops of each reset synchroniser. The flops are on
 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by one flop at most.
-Run 14 has 13,034 scan flops.
+Run 15 has 13,034 scan flops.
 
-.. table:: Scan chains of run 14
+.. table:: Scan chains of run 15
    :name: integration-chains
 
    ========== ======= ======== ============== =====================================
@@ -372,9 +372,9 @@ What the views leave out or estimate
                                        its own derates and loads
    reasons of the exceptions           ``write_sdc`` drops comments. The reasons are those of
                                        ``constraints/flow.sdc`` and ``constraints/shift.sdc``.
-   drivers without a load              1,100 drivers in run 14, such as unread inputs, unused
+   drivers without a load              1,100 drivers in run 15, such as unread inputs, unused
                                        macro outputs and the tree's dummy loads, have no wire
                                        and so no parasitics
    power                               the models carry no power. The block's power is that of
-                                       its sign-off (87.8 mW in run 14).
+                                       its sign-off (87.8 mW in run 15).
    =================================== ==========================================================
