@@ -720,7 +720,12 @@ class's extracted total over its routed length. The stages from placement to the
 read ``flow/layer_rc.tcl`` over the kit's values; M8, M9 and the vias keep the kit's.
 
 ``make correlation`` runs the global router again on the routed netlist, estimates the wires
-from it with the fitted values, and compares the result with extraction. Extraction gives
+from it with the fitted values, and compares the result with extraction. Both it and
+``make rc-fit`` remove the detailed wires in their own session first, after extraction, and
+read the clocks before the global route. The global router skips every net that has a
+detailed route, and the estimate then read the guides kept in the database instead, whose
+pin cells no longer matched the routed pins (``EST-0026`` on some 500 pins of run 14 before
+the message limit). Without the clocks, the clock nets were routed as signal nets. Extraction gives
 one wire capacitance for each net. It is shared out among the layers in proportion to the
 net's routed length on each, weighted by a fit of the extraction alone, so that the
 reference does not depend on the values under test. M1 is reported but not judged, because

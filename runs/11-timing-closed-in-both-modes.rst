@@ -165,8 +165,27 @@ estimate (23.5 fF against 29.9 fF on the buffer ``place3758``), while the clock 
 which carry the trunk's spacing rule, extract about 37% below theirs. Values fitted on the
 signal nets alone moved no layer by more than 2.4%, so the per-layer values are not the
 cause; the detours of congested areas, which layer totals average over the whole block,
-are the likely one, and were not measured. Not checked either: the 1,000 and more
-``EST-0026`` warnings (a pin without a route) of the estimate on the routed netlist.
+are the likely one, and were not measured. The 1,000 and more ``EST-0026`` warnings (a pin without a route) came from the global
+route of that comparison, which routed no net at all (``Routed nets: 0``), because the
+router skips every net with a detailed route. The estimate then read the guides kept in the
+database, whose pin cells no longer matched the routed pins, so some pins had no wire. With
+the wires removed in the comparison's own session and the clocks read first, every one of
+the 69,669 nets is routed again (2,484 of them as clock nets), no ``EST-0026`` is left, and
+the estimate's total is 99,822 fF against 99,691 fF extracted. The slack did not move:
+
+.. code-block:: text
+
+   layer  estimated fF  extracted fF  difference  result
+   M2          22466.1       21417.6       +4.9%  PASS
+   M3          32179.6       32815.4       -1.9%  PASS
+   M4          24491.1       24587.0       -0.4%  PASS
+   M5          15175.3       15508.2       -2.1%  PASS
+   M6           5141.6        4988.8       +3.1%  PASS
+   M7            368.5         374.0       -1.5%  PASS
+   estimate minus extraction: mean +18.6 ps, least -44.5 ps, most +74.9 ps
+   within 25 ps: 787 of 1000 (78.7%), 95% needed  FAIL
+
+The missing pins were therefore not the cause of the optimistic slack.
 
 ``make margins`` compared the stages' endpoint slacks with those of the next stage before
 its repair:
