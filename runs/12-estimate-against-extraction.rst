@@ -1,0 +1,80 @@
+Estimate against extraction
+===========================
+
+On run 14's final database the global route estimate gives 18.6 ps more setup slack than
+extraction on the 1,000 worst ``clk`` endpoints, and only 78.7% of them fall within 25 ps
+(``make correlation``, layer values of run 13). This record splits that difference into its
+parts and finds which wires carry it.
+
+Parts of the path
+-----------------
+
+The worst path to each endpoint was reported both ways in one session, first on the
+estimate and then with the extraction read (``report_checks -format full_clock_expanded
+-fields {input_pins slew cap}``, slow corner). A delay between two pins of one cell counts as
+a cell delay, and a delay between a driver and a load pin as a wire delay. Each part below is
+its contribution to the estimated slack less the extracted slack. 997 endpoints were
+compared (three are output ports), and on 658 of them both paths run through the same pins.
+
+.. table::
+
+   ========================== ================= ======================
+   part                       997 paths (ps)    658 same paths (ps)
+   ========================== ================= ======================
+   launch clock latency       -32.1             -32.2
+   capture clock latency      +30.8             +31.0
+   reconvergence pessimism    +2.4              +2.5
+   setup time                 +0.1              +0.1
+   data path cell delays      +10.4             +13.4
+   data path wire delays      +7.2              +7.3
+   slack                      +18.7             +22.1
+   ========================== ================= ======================
+
+The clock tree is estimated about 31 ps slower on both sides, which cancels to 1.3 ps with a
+spread of 5.7 ps on the same paths. The data path carries the optimism: 20.7 ps on average
+with a spread of 14.0 ps. With the data path timed as extracted, every one of the 658 paths
+would fall within 25 ps. The cell delays differ because the estimated wires give the cells
+lighter loads and sharper input slews (2.2 ps less on average at a cell input).
+
+Wires of the data path
+----------------------
+
+Weighted by the paths through them, the estimated wire capacitance of the data nets is 11%
+below their extraction, although each layer's total agrees within 5%. The difference is in the
+lookup crossbar (its 7,305 nets extract 16% above their estimate) and in the dense logic of
+the scatter unit, where most of the worst paths start. Nets with 17 or more loads carry 4.8
+of the 7.3 ps of wire delay. Their resistance from driver to load is 13% lower in the
+estimate, although the detailed route is 11% shorter than the global route.
+
+Vias make up most of that resistance. ``u_scatter_unit/net4534``, a buffer net of 78 loads
+on the worst path, extracts 6,560 ohm, of which 4,025 ohm are its 234 vias (79 from M1 to M2,
+151 from M2 to M3); its global route has 57 vias from M2 to M3. Over all signal nets the
+detailed route has 2.2 times as many M2 to M3 vias and 2.4 times as many M3 to M4 vias as the
+global route. The estimate also leaves the M1 to M2 via of each pin hanging from the pin's
+node rather than in series with it: of the 32,677 via resistors in the estimate of the nets
+on these paths, 15,577 end in a node of nothing else, about one for each of the 15,308 M1 to
+M2 vias of the global route. ``flow/rc_fit.py`` nevertheless subtracts those vias from the
+extracted resistance before it fits the layers.
+
+Layer values tried
+------------------
+
+Each set was read in one session over the same global route of run 14's netlist, and the
+estimated slack compared with the extracted slack of the same endpoints.
+
+.. table::
+
+   ======================================================== ========== ===============
+   layer values                                             mean (ps)  within 25 ps
+   ======================================================== ========== ===============
+   fitted to run 13 (``flow/layer_rc.tcl``)                  +18.6      78.7%
+   fitted to run 14                                         +21.4      68.1%
+   fitted to run 14, M1 to M2 vias left in the wire          +18.2      77.3%
+   fitted to run 14, resistance 15% higher                   +18.1      76.5%
+   fitted to run 14, capacitance 5% higher                   +15.5      80.4%
+   fitted to run 14, via resistance fitted with the layers   +17.1      77.7%
+   fitted to the nets of the worst paths only                +14.2      82.8%
+   ======================================================== ========== ===============
+
+Even values fitted to the worst paths' own nets leave 14 ps, so no set of per-layer values
+alone brings the slack within 25 ps on 95% of the endpoints.
