@@ -710,9 +710,13 @@ extracted wire capacitance (ground and coupling, without pins) is shared out amo
 layers in proportion to its routed length on each, weighted by a least-squares fit over the
 nets, and a layer's capacitance is its share over the length that the global route puts on
 it. A fit over nets alone weighs every net alike, so the many short M2 nets set the values,
-and run 13's estimate put 35% too much capacitance on M2. The resistance comes from the
-least-squares fit, with vias at the kit's resistance, which extraction also uses; a layer
-with under 1% of the wire takes the resistance of the nearest fitted layer. The values are
+and run 13's estimate put 35% too much capacitance on M2. The resistance comes from a
+least-squares fit over the nets, each weighted by its extracted capacitance, because a net's
+wire delay grows with its resistance times its capacitance and an unweighted fit is set by
+the many short nets. Vias keep the kit's resistance, which extraction also uses, except the
+via from each pin up to M2. The estimate leaves that via hanging from the pin's node rather
+than in series with it, so its resistance stays in the fitted wire. A layer with under 1% of
+the wire takes the resistance of the nearest fitted layer. The values are
 taken against the global route, not the detailed route, because the estimate multiplies
 them by the global route's lengths, so the detours and layer changes of detailed routing
 are carried in the values. The single signal and clock values for placement are each
