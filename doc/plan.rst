@@ -771,9 +771,9 @@ with extracted wires, before the ECO round.
                        routed lengths, detours and layer values. Run 14, built with 20 ps,
                        lost 45.6 ps at 95%.
    global route 25 ps  detailed routing and extraction differ from the estimate. Run 14
-                       lost 48.0 ps at 95%, since the estimate's slack is 18 ps better than
-                       extraction's on average (``make correlation``), so this margin is
-                       still short.
+                       lost 48.0 ps at 95%, since the estimate's slack is 17 ps better than
+                       extraction's on average with values fitted to run 14 (``make
+                       correlation``), so this margin is still short.
    ============ ====== =================================================================
 
 The placement and tree margins were raised after run 14 and tried on its scan netlist to the

@@ -46,15 +46,15 @@ the scatter unit, where most of the worst paths start. Nets with 17 or more load
 of the 7.3 ps of wire delay. Their resistance from driver to load is 13% lower in the
 estimate, although the detailed route is 11% shorter than the global route.
 
-Vias make up most of that resistance. ``u_scatter_unit/net4534``, a buffer net of 78 loads
+Vias make up much of that resistance. ``u_scatter_unit/net4534``, a buffer net of 78 loads
 on the worst path, extracts 6,560 ohm, of which 4,025 ohm are its 234 vias (79 from M1 to M2,
 151 from M2 to M3); its global route has 57 vias from M2 to M3. Over all signal nets the
 detailed route has 2.2 times as many M2 to M3 vias and 2.4 times as many M3 to M4 vias as the
 global route. The estimate also leaves the M1 to M2 via of each pin hanging from the pin's
 node rather than in series with it: of the 32,677 via resistors in the estimate of the nets
 on these paths, 15,577 end in a node of nothing else, about one for each of the 15,308 M1 to
-M2 vias of the global route. ``flow/rc_fit.py`` nevertheless subtracts those vias from the
-extracted resistance before it fits the layers.
+M2 vias of the global route. ``flow/rc_fit.py`` nevertheless subtracted those vias from the
+extracted resistance before it fitted the layers.
 
 Layer values tried
 ------------------
@@ -77,4 +77,55 @@ estimated slack compared with the extracted slack of the same endpoints.
    ======================================================== ========== ===============
 
 Even values fitted to the worst paths' own nets leave 14 ps, so no set of per-layer values
-alone brings the slack within 25 ps on 95% of the endpoints.
+alone brings the slack within 25 ps on 95% of the endpoints. With the mean taken out, no set
+had more than 92.1% of the endpoints within 25 ps. Resistance twice the fit (mean -10.5 ps,
+75.2%) or capacitance 15% above it (mean +3.8 ps, 81.7%) moves the mean but widens the
+spread, and the capacitance would fail its own limit on every layer.
+
+Fit
+---
+
+Two faults of the resistance fit were fixed in ``flow/rc_fit.py``. The M1 to M2 vias of the
+global route are no longer subtracted from each net's extracted resistance, since the
+estimate does not put them in the path, and their resistance now stays in the fitted wire,
+which carries each pin's connection on M2. The layer resistance is fitted with each net
+weighted by its extracted capacitance, so that the nets whose resistance delays a path set
+the values rather than the many short nets. ``make rc-fit`` then fitted ``flow/layer_rc.tcl``
+to run 14's extraction. M2 goes from 0.0473 (run 13) to 0.0605 kohm/um and the other layers
+move by at most 0.003 kohm/um. ``make correlation`` on run 14, before and after:
+
+.. table::
+
+   ================================= ===================== =====================
+   figure                            run 13 values         run 14 values, new fit
+   ================================= ===================== =====================
+   M2 capacitance                    +4.9%                 +0.0%
+   M3 capacitance                    -1.9%                 -0.0%
+   M4 capacitance                    -0.4%                 -0.0%
+   M5 capacitance                    -2.1%                 +0.0%
+   M6 capacitance                    +3.1%                 +0.0%
+   M7 capacitance                    -1.5%                 +0.0%
+   slack, estimate less extraction   +18.6 ps              +16.6 ps
+   least and most                    -44.5 and +74.9 ps    -46.6 and +74.9 ps
+   endpoints within 25 ps            787 (78.7%)           811 (81.1%)
+   ================================= ===================== =====================
+
+The capacitance agrees exactly because the values were fitted to this block. Split again
+by part, the data path wires now give 3.4 ps of the difference instead of 7.2, the data path
+cells 11.8 ps instead of 10.4, and the clock latencies, estimated 34 and 35 ps long, still
+cancel to 1.2 ps. The correlation still fails.
+
+What remains is the capacitance and the topology of the dense nets of the scatter unit and
+the lookup crossbar. They extract more capacitance per micron of global route than the block's
+average on each layer (16% more on the lookup crossbar's nets), and the detailed router reaches their far loads through longer chains of M2, M3 and vias
+than the global route's tree (2,164 ohm from ``u_scatter_unit/place4534`` to
+``u_scatter_unit/_3613_/A`` extracted, 1,222 ohm estimated with run 13's values). A single
+value per layer cannot carry either. The global route estimate's clock tree is 7% slow on
+both sides, while with run 13's values the placement estimate with the tree's layers
+(``set_wire_rc -clock -layers {M5 M6}``) gives 415.3 to 585.8 ps of latency against 411.7 to
+580.6 ps extracted, so the stages' clock setting stays. That setting does not change the
+global route estimate: the slacks were identical with and without it.
+
+``make correlation-bad`` still fails the new values with M3 raised by 20% (+20.0% on M3), as
+it must. Not run: the stages with the new values, so the stage margins are unchanged, and the
+comparison on run 15, whose routed database did not exist yet.
