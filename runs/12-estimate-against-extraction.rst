@@ -126,6 +126,14 @@ both sides, while with run 13's values the placement estimate with the tree's la
 580.6 ps extracted, so the stages' clock setting stays. That setting does not change the
 global route estimate: the slacks were identical with and without it.
 
+The fit was also tried on a block that it was not fitted to. Values fitted to run 13's
+extraction with the old and the new resistance fit were compared on run 14's global route:
+the old fit gave +21.1 ps and 71.1% within 25 ps, the new one +15.9 ps and 83.2%
+(``flow/correlation.tcl`` and ``flow/correlation.py`` with those values). Their capacitance,
+which the change leaves as it was, agrees within 1.6% on M2 to M5 and M7 but is 5.3% high on
+M6, which carries 5% of the wire, so capacitance fitted to one run can miss the 5% limit on
+the next.
+
 ``make correlation-bad`` still fails the new values with M3 raised by 20% (+20.0% on M3), as
 it must. Not run: the stages with the new values, so the stage margins are unchanged, and the
 comparison on run 15, whose routed database did not exist yet.
