@@ -730,9 +730,13 @@ extracted wire capacitance (ground and coupling, without pins) is shared out amo
 layers in proportion to its routed length on each, weighted by a least-squares fit over the
 nets, and a layer's capacitance is its share over the length that the global route puts on
 it. A fit over nets alone weighs every net alike, so the many short M2 nets set the values,
-and run 13's estimate put 35% too much capacitance on M2. The resistance comes from the
-least-squares fit, with vias at the kit's resistance, which extraction also uses; a layer
-with under 1% of the wire takes the resistance of the nearest fitted layer. The values are
+and run 13's estimate put 35% too much capacitance on M2. The resistance comes from a
+least-squares fit over the nets, each weighted by its extracted capacitance, because a net's
+wire delay grows with its resistance times its capacitance and an unweighted fit is set by
+the many short nets. Vias keep the kit's resistance, which extraction also uses, except the
+via from each pin up to M2. The estimate leaves that via hanging from the pin's node rather
+than in series with it, so its resistance stays in the fitted wire. A layer with under 1% of
+the wire takes the resistance of the nearest fitted layer. The values are
 taken against the global route, not the detailed route, because the estimate multiplies
 them by the global route's lengths, so the detours and layer changes of detailed routing
 are carried in the values. The single signal and clock values for placement are each
@@ -740,7 +744,12 @@ class's extracted total over its routed length. The stages from placement to the
 read ``flow/layer_rc.tcl`` over the kit's values; M8, M9 and the vias keep the kit's.
 
 ``make correlation`` runs the global router again on the routed netlist, estimates the wires
-from it with the fitted values, and compares the result with extraction. Extraction gives
+from it with the fitted values, and compares the result with extraction. Both it and
+``make rc-fit`` remove the detailed wires in their own session first, after extraction, and
+read the clocks before the global route. The global router skips every net that has a
+detailed route, and the estimate then read the guides kept in the database instead, whose
+pin cells no longer matched the routed pins (``EST-0026`` on some 500 pins of run 14 before
+the message limit). Without the clocks, the clock nets were routed as signal nets. Extraction gives
 one wire capacitance for each net. It is shared out among the layers in proportion to the
 net's routed length on each, weighted by a fit of the extraction alone, so that the
 reference does not depend on the values under test. M1 is reported but not judged, because
@@ -786,7 +795,8 @@ with extracted wires, before the ECO round.
                        lost 30.3 ps at 95% (93.8 ps at most), so this margin covers 89.8%
                        of the endpoints and is still short. The estimate's slack is 16 ps
                        better than extraction's on average (``make correlation``), which
-                       is most of the loss.
+                       is most of the loss, and the values refitted to run 14 still leave
+                       17 ps there.
    ============ ====== =================================================================
 
 The placement and tree margins were raised after run 14 and tried on its scan netlist to the
