@@ -50,7 +50,8 @@ at 4, runs 3 and 4 at 3. Runs 5 and 6 ran the stage scripts of ae61c97 on the da
 run 2. Runs 7 and 8 ran those scripts on the database of run 4, with ``LANES`` at 3. The lane-count trial is in ``03-lane-count.rst``. Run 3 ran from commit b6d6207 with
 the scatter unit's later edits already in the working tree, so it is not repeatable from a
 commit.
-Run 15 ran the whole flow with the outline frozen at RTL freeze, and trial 16 ran placement,
+The split of run 14's estimated slack against extraction, and the refit that followed, are in
+``13-estimate-against-extraction.rst``. Run 15 ran the whole flow with the outline frozen at RTL freeze, and trial 16 ran placement,
 tree and global route from run 15's scan database with the leaf buffer and port skew changes
 of a2739f1.
 
