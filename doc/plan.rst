@@ -620,7 +620,11 @@ Floorplan
 
 The core was sized at RTL freeze from the synthesised cell area at 52% utilisation, macros
 included, in a 2:1 rectangle with the long edge north, and is kept as a fixed outline since.
-The frozen netlist with ``LANES`` at 3 gave 8,151 um2 of cells, and the 24 macros take
+The planned size is about 60,000 cells at synthesis, not the first estimate of 50,000. Three
+lanes is the smallest accepted count and came nearest to the estimate (``runs/03-lane-count.rst``),
+and the lookup crossbar, the apron flags and the scatter queues are larger than estimated. The
+frozen netlist has 60,142 cells, and the tree, hold and repair buffers bring the routed block to
+69,010 in run 15. The frozen netlist with ``LANES`` at 3 gave 8,151 um2 of cells, and the 24 macros take
 24 x 16.72 x 42.0 = 16,853 um2, so the core is 309.96 by 154.98 um in whole rows and sites.
 With the 2.16 um margin the die is 314.28 by 159.30 um, 50,065 um2, which is the outline
 limit. The floorplan stage prints the utilisation that the current netlist gives in that
