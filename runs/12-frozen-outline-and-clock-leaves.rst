@@ -179,7 +179,7 @@ shift does not dominate, so the chains were not reordered.
 Trial 16
 --------
 
-Trial 16 ran placement, tree and global route from run 15's scan database with the stage
+Trial 16 ran placement, tree, global route and detailed route from run 15's scan database with the stage
 scripts of a2739f1 (the run's checkout differed from it only in the testbench and one
 sentence of the interface document). Placement in two stages gave run
 15's placement exactly (the same slack, cells and endpoints). The tree stage moved 1,481
@@ -201,17 +201,24 @@ leaf buffers.
    cell area at global route            10,343.5 um2          10,352.3 um2
    clock pin slew at TT, tree           --                    6 pins, 68.9 ps
    clock pin slew at TT, global route   --                    0 pins, 51.1 ps
-   clock pin slew at TT, detailed route 32 pins, 98.1 ps      not run
+   detailed route (setup / hold)        +17.4 / -5.3 ps       +2.7 / -17.4 ps
+   detailed route time, markers         42 min, 0             54 min, 0
+   clock pin slew at TT, detailed route 32 pins, 98.1 ps      0 pins, 39.1 ps
    ==================================== ===================== =====================
 
 Run 15's detailed route figure is ``flow/clock_slew.tcl`` on its database and extraction;
 on its final database the same check gives 39 pins and 100.5 ps, the sign-off's figure. The
 global route lost 13 ps more setup and 7.5 ps more hold before its repair than in run 15,
-and its repair added 72 more hold buffers.
+and its repair added 72 more hold buffers. After the detailed route every register clock
+pin is within the limit at TT, the worst at 39.1 ps
+(``u_lookup_crossbar/entry_tag[102]``). The detailed route then lost 21.7 ps of setup and
+24.2 ps of hold against the global route, where run 15 lost 2.6 and 10.9 ps. Its hold misses
+are left to the ECO round, which trial 16 did not run.
 
 Not checked
 -----------
 
-Trial 16 did not go through the detailed route, so the clock pin slew after routing, which is
-where the misses appear, is not measured for the moved leaf buffers. The estimate's slack
+Trial 16 stopped after the detailed route: its ECO round, finish stage and sign-off were not
+run, so the port skew after the six-round step and the slew at SS with the 10% margin are not
+measured, and the detailed route's larger loss of setup and hold is not explained. The estimate's slack
 optimism (mean +16.3 ps) is not explained yet. The ECO round does not repair slew.

@@ -37,6 +37,7 @@ decided something is named in the last column.
    15    8a9a111    sign-off       +14.9     0          +1.4     0          0     10,347     ``12-frozen-outline-and-clock-leaves.rst``
    16    a2739f1    clock tree     +13.3     0          +7.9     --         --    10,301     ``12-frozen-outline-and-clock-leaves.rst``
    16    a2739f1    global route   +24.4     0          +6.8     0          --    10,352     ``12-frozen-outline-and-clock-leaves.rst``
+   16    a2739f1    detailed route +2.7      0          -17.4    0          0     10,352     ``12-frozen-outline-and-clock-leaves.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -52,7 +53,7 @@ the scatter unit's later edits already in the working tree, so it is not repeata
 commit.
 The split of run 14's estimated slack against extraction, and the refit that followed, are in
 ``13-estimate-against-extraction.rst``. Run 15 ran the whole flow with the outline frozen at RTL freeze, and trial 16 ran placement,
-tree and global route from run 15's scan database with the leaf buffer and port skew changes
+tree, global route and detailed route from run 15's scan database with the leaf buffer and port skew changes
 of a2739f1.
 
 Correlation and margins
