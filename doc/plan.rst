@@ -788,25 +788,29 @@ with extracted wires, before the ECO round.
    ============ ====== =================================================================
    placement    100 ps the tree replaces ideal clocks. Run 14, built with 30 ps, lost
                        51 ps on the median endpoint, about what the 5% late and early
-                       derates take on some 490 ps of clock latency, skew adds to that,
-                       and a clock gate's enable loses the gate's earlier clock (311 ps on
-                       the window loader's write gates). Run 15 lost 99.9 ps at 95%, with
-                       the same largest loss at a gate enable (311.8 ps).
+                       derates take on some 490 ps of clock latency, and skew adds to
+                       that. Run 15 lost 99.9 ps at 95%. Its largest loss was at a gate
+                       enable (311.8 ps), whose gate is clocked earlier than its
+                       registers, which placement now models (below).
    clock tree   50 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 14, built with 20 ps,
                        lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most).
-   global route 25 ps  detailed routing and extraction differ from the estimate. Run 15
-                       lost 30.3 ps at 95% (93.8 ps at most), so this margin covers 89.8%
-                       of the endpoints and is still short. The estimate's slack is 16 ps
-                       better than extraction's on average (``make correlation``), which
-                       is most of the loss, and the values refitted to run 14 still leave
-                       17 ps there.
+   global route 35 ps  detailed routing and extraction differ from the estimate. Run 15,
+                       built with 25 ps, lost 30.3 ps at 95% (93.8 ps at most). The
+                       estimate's slack is 16 ps better than extraction's on average
+                       (``make correlation``), which is most of the loss, and the values
+                       refitted to run 14 still leave 17 ps there.
    ============ ====== =================================================================
 
 The placement and tree margins were raised after run 14 and tried on its scan netlist to the
-global route (run 14a), and then held in the full run 15. The placement margin is set by the
-gates' enables, whose gates are clocked earlier than their registers once the tree is built;
-placement does not yet see that early clock.
+global route (run 14a), and then held in the full run 15.
+
+Once the tree is built, a clock gate's clock pin is reached before its registers' by the
+gate's delay and the branch below it. In run 15's tree at the slow corner the median lead
+was 121 ps over the 269 register gates (72 ps to 266 ps) and 151 ps over the 24 macro gates.
+Global placement and placement therefore give every gate's clock pin an ideal latency of
+-120 ps, or -150 ps where the gate drives a macro, and its output a latency of 0, so that
+the enables are repaired against the early clock while the registers keep the ideal one.
 
 ECO round
 ~~~~~~~~~
