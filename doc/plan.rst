@@ -720,6 +720,42 @@ prints this split (``report_latency_segments``). The trunk cannot be shortened b
 from the middle of the band, because the port is on the west edge and the farthest tap stays
 about 310 um of wire away either way.
 
+Technology set-up
+-----------------
+
+The flow takes its layers, standard-cell views and cell lists from
+``build/vrt/tech/technology.tcl``, which ``flow/technology.tcl`` writes at build time from the
+installed ASAP7 kit's LEF, Liberty and platform settings. It narrows the kit and adds nothing
+to it. Every stage sources the file, so a later block changes this script and not the
+stages. A cell list that matches nothing in the kit stops the set-up. The SRAM views and the
+kit's own RC settings are read from the kit directly.
+
+.. table::
+
+   =================== ===============================================================
+   item                content
+   =================== ===============================================================
+   views               the kit's LVT, RVT and SLVT libraries, LVT first so that flops
+                       and clock buffers come in LVT; slow (SS) and fast (FF) Liberty
+   signal layers       M1 to M7; the router starts on M2, since M1 carries pins and
+                       rails only
+   clock layers        from the kit's lowest clock layer (M4) to M7
+   power layers        M8 and M9
+   don't use           fractional drives (``*x1p*``, ``*xp*``), which crowd the pins;
+                       scan flops and clock gates, which only scan insertion and the
+                       RTL place; ``DFFHQx4``, which has no scan twin (249 cells)
+   clock tree          ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` in LVT, the
+                       last also the root buffer
+   hold fixing         ``BUFx2`` in LVT and RVT and ``BUFx3`` in RVT
+   tie                 ``TIEHIx1`` and ``TIELOx1`` in LVT
+   tap                 ``TAPCELL`` in LVT
+   fill                ``DECAPx10`` to ``DECAPx1`` and the fillers, every threshold
+   scan                ``SDFHx1`` to ``SDFHx4`` in LVT, and ``DLLx1`` as lockup latch
+   =================== ===============================================================
+
+The pin layers are the platform's own (M4 on the west edge, M5 on the north). The per-layer
+values for wire estimates are the project's, in ``flow/layer_rc.tcl`` (Wire estimates).
+
 Timing closure
 --------------
 
@@ -746,6 +782,26 @@ them by the global route's lengths, so the detours and layer changes of detailed
 are carried in the values. The single signal and clock values for placement are each
 class's extracted total over its routed length. The stages from placement to the ECO round
 read ``flow/layer_rc.tcl`` over the kit's values; M8, M9 and the vias keep the kit's.
+
+The values in use were fitted to run 14's routed database by ``make rc-fit`` at 3842c52. They
+are given per micron of wire.
+
+.. table::
+
+   ======= ================ ================= ===============================================
+   layer   resistance (ohm) capacitance (fF)  note
+   ======= ================ ================= ===============================================
+   M1      60.5             0.122             not routed by the global router
+   M2      60.5             0.100             holds the pin vias' resistance
+   M3      31.6             0.158
+   M4      19.9             0.193
+   M5      20.5             0.171
+   M6      16.7             0.153
+   M7      16.7             0.172             0.3% of the wire, resistance taken from M6
+   signal  40.7             0.149             placement, before layers are assigned
+   clock   41.9             0.138             placement, before layers are assigned
+   ======= ================ ================= ===============================================
+
 
 ``make correlation`` runs the global router again on the routed netlist, estimates the wires
 from it with the fitted values, and compares the result with extraction. Both it and
