@@ -215,10 +215,27 @@ pin is within the limit at TT, the worst at 39.1 ps
 24.2 ps of hold against the global route, where run 15 lost 2.6 and 10.9 ps. Its hold misses
 are left to the ECO round, which trial 16 did not run.
 
+Both larger losses are those of a few endpoints, not of the block. Over every ``clk``
+endpoint the detailed route took 1.8 ps of setup on average (run 15: 1.1 ps), and over the
+1,000 worst 16.9 ps (run 15: 15.3 ps), from the endpoint files of the two stages. The setup
+figure is one endpoint, ``u_lookup_crossbar/delay_select[1]``, which went from +24.6 to
++2.8 ps; the next is at +16.7 ps. The hold misses at FF, read from trial 16's database and
+extraction, are the window loader's ``g_write[0].data`` registers, captured 81 ps after
+their launch from ``beat_skid`` on a two-cell path:
+
+.. code-block:: text
+
+   u_window_loader/g_write[0].data[124]$_DFF_P_/D  361.30  343.92  -17.38 (VIOLATED)
+   u_window_loader/g_write[0].data[125]$_DFF_P_/D  361.38  345.78  -15.59 (VIOLATED)
+   u_window_loader/g_write[0].data[123]$_DFF_P_/D  361.17  346.04  -15.12 (VIOLATED)
+
+The ECO round repairs such misses with delay buffers (52 of them in run 15), so the
+next full run takes the scripts as they are.
+
 Not checked
 -----------
 
 Trial 16 stopped after the detailed route: its ECO round, finish stage and sign-off were not
 run, so the port skew after the six-round step and the slew at SS with the 10% margin are not
-measured, and the detailed route's larger loss of setup and hold is not explained. The estimate's slack
+measured. The estimate's slack
 optimism (mean +16.3 ps) is not explained yet. The ECO round does not repair slew.
