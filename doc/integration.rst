@@ -6,7 +6,7 @@ ASAP7 with 24 single-port SRAM macros. The vector memory engine abuts its north 
 three vector interfaces are placed in the engine's port order. The AHB-Lite slave, the clocks,
 the resets and the scan ports are on the west edge. The ports, registers and resets are
 specified in *Vector retimer interface*, and the function, units and floorplan in *Vector
-retimer*. This document gives what the SoC top must provide and what it receives.
+retimer*.
 
 Clocks
 ------
@@ -53,8 +53,8 @@ When both resets are asserted together, as at power-up, ``rst_n`` must not be re
 low for at least 4 ``hclk`` cycles and ``rst_n`` for at least 4 ``clk`` cycles, release
 ``hresetn`` on an ``hclk`` edge, and release ``rst_n`` at the same time or later. The core asks
 for its first configuration copy as soon as its reset ends, and the held set that it copies is
-cleared only by the fabric reset. A reset of one domain alone may be asserted at any time, also
-in the middle of traffic or of a handshake.
+cleared only by the fabric reset. A reset of one domain alone may be asserted at any time,
+including in the middle of traffic or of a handshake.
 
 After ``rst_n`` the core clears both tile buffers before ``vin_ready`` and ``desc_ready`` rise,
 and the engine must restart both streams at a tile boundary with a descriptor and the beats
@@ -84,11 +84,11 @@ North edge abutment
 -------------------
 
 The vector memory engine abuts the north edge of the die at y = 159.30 um, with no channel
-between the two blocks, so the top can neither reorder nor buffer these signals. Each engine
-pin must lie on M5 at exactly the x of the block pin that it meets, and reach the shared edge,
-so that the two pin shapes join by abutment. The engine must keep its other M5 shapes at least
-the M5 spacing from the block's pins across the edge. The block's abstract obstructs every
-layer over its whole area, so the top routes nothing over it.
+between the two blocks, so the top can neither reorder nor buffer these signals. Each engine pin
+must lie on M5 at the same x as the block pin that it meets, and reach the shared edge, so that
+the two pin shapes join by abutment. The engine must keep its other M5 shapes at least the M5
+spacing from the block's pins across the edge. The block's abstract obstructs every layer over
+its whole area, so the top routes nothing over it.
 
 The supply straps cross the same edge. The block was signed off with feeds at both ends of
 every M9 strap, so the engine (or the top's grid above it) must carry ``VDD`` and ``VSS`` to the
@@ -99,7 +99,7 @@ Port budgets
 
 The SoC top must meet the following at the ports. Every budget counts from the mean arrival of
 the clock at the block's registers, so the top's clock tree must reach the engine's and the
-fabric's port registers with the same latency as the mean latency of the block's own tree.
+fabric's port registers with the same latency as the mean latency of the block's tree.
 ``vrt_func.sdc`` and ``vrt_shift.sdc`` name the register whose clock arrival is nearest that
 mean as the reference pin of every budget.
 
@@ -153,10 +153,10 @@ below come from the models of run 15, as ``make views`` prints them in
    ============== ===== ==== ================= =================
 
 The figures include the insertion delay of the block's clock tree, about 510 ps of ``clk`` at
-the slow corner (*Vector retimer*, Clock tree), which the top's tree matches at the engine's
-port registers, so the engine sees about 300 ps of ``vin_ready`` after its own clock edge
-against the 459 ps that the output budget leaves. ``hrdata`` has 29 pins with an arc, since
-bits 27, 29 and 31 are constant. Hold at the top is checked with the fast figures.
+the slow corner (*Vector retimer*, Clock tree). The top's tree matches that delay at the
+engine's port registers, so the engine sees ``vin_ready`` about 300 ps after its clock edge,
+against the 459 ps that the output budget leaves. ``hrdata`` has 29 pins with an arc, since bits
+27, 29 and 31 are constant. Hold at the top is checked with the fast figures.
 
 Power
 -----
@@ -171,9 +171,10 @@ area around the block but nothing over it.
 
 The top's grid must feed the block at the ends of its straps on the core edge: both ends of
 every M9 strap on the south and north core edges (y = 2.16 and 157.14 um), and both ends of
-every M8 strap on the west and east core edges (x = 2.16 and 312.12 um). These are the feed points of sign-off, which ``flow/power_sources.tcl`` finds in
-the database and writes to ``signoff/power_sources.toml``. A top that feeds fewer of them
-raises the drop above the figure below.
+every M8 strap on the west and east core edges (x = 2.16 and 312.12 um). These are the feed
+points of sign-off, which ``flow/power_sources.tcl`` finds in the database and writes to
+``signoff/power_sources.toml``. A top that feeds fewer of them raises the drop above the figure
+below.
 
 .. table:: Static drop
    :name: integration-drop
@@ -190,10 +191,10 @@ raises the drop above the figure below.
                                 bumps to the block edge if the chip's limit is 3%
    ============================ ==========================================================
 
-The drop of the top's grid to the block edge adds to the block's own, since the two are in
-series, so the top must keep its own share of the chip's drop budget and give the block at
-least its measured figure. The figures are those of run 15 and must be replaced by those of
-the run that is handed off.
+The drop of the top's grid to the block edge adds to the block's drop, because the two are in
+series. The top must therefore keep its share of the chip's drop budget and give the block at
+least its measured figure. The figures are those of run 15 and must be replaced by those of the
+run that is handed off.
 
 Scan
 ----
@@ -258,18 +259,18 @@ Macros
 
 The macro is the kit's ``fakeram_256x64``: 256 words of 64 bits, one read/write port, no write
 mask, 16.72 by 42.0 um, pins on one long edge on M4, and M1 to M4 obstructed. Each instance is
-``u_macro`` inside the ``vrt_sram`` wrapper, whose clock is gated by its access enable. The kit gives the
-macro a typical timing view and no layout. Timing on macro paths is therefore an estimate, and
-the GDS refers to the macro cell without a structure for it, to be filled with the memory
-layout at chip assembly.
+``u_macro`` inside the ``vrt_sram`` wrapper, whose clock is gated by its access enable. The kit
+gives the macro a typical timing view and no layout. Timing on macro paths is therefore an
+estimate, and the GDS refers to the macro cell without a structure for it, to be filled with the
+memory layout at chip assembly.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the block into ``build/vrt/views/`` from the final database
 and checks them. The netlist, the parasitics and the constraints belong together, because the
-constraints and the parasitics name instances and nets of that netlist. Every text view names
-the script and the database that generated it in its first lines.
+constraints and the parasitics name instances and nets of that netlist. Each text view names the
+script and the database that generated it in its first lines.
 
 .. table:: Views
    :name: integration-views
@@ -302,8 +303,8 @@ the script and the database that generated it in its first lines.
 The kit gives one set of extraction rules, ``rcx_patterns.rules``, with a single model, so there
 is no maximum or minimum RC corner. The finish stage extracts with that model, and sign-off
 and these views use the same parasitics at the slow and the fast corner. The file says so in
-its name and its first lines. Only the cells change between the corners, so wire delay is not
-bounded at either corner, and the top should add its own margin for wire variation if it needs
+its name and its first lines. Only the cells change between the corners. Wire delay is therefore
+not bounded at either corner, and the top should add a margin for wire variation if it needs
 one.
 
 The abstract obstructs every layer that holds a shape, M1 to M9 and the threshold voltage
@@ -311,13 +312,13 @@ layers, over the extent of the block's shapes. The signal pins are on M5 on the 
 on M4 on the west edge. The supply pins ``VDD`` and ``VSS`` are the M9 straps, and the M8
 straps lie under the obstruction.
 
-Each timing model is written in a session that holds only the libraries of its own corner,
-because with both corners loaded OpenSTA gives the fast model the slow clock-to-output and would
-hide hold misses at the top. The models are written from ``vrt_func.sdc`` without its input
-drivers, since ``write_timing_model`` would otherwise add the driver of the clock port to every
-arc. The setup, hold and clock-to-output values count from the ``clk`` and ``hclk`` pins and
-include the block's clock insertion delay, so an input shows a negative setup and a positive
-hold. The supply ports are ``pg_pin`` groups at the library's nominal voltage.
+Each timing model is written in a session that holds only the libraries of its corner, because
+with both corners loaded OpenSTA gives the fast model the slow clock-to-output and would hide
+hold misses at the top. The models are written from ``vrt_func.sdc`` without its input drivers,
+since ``write_timing_model`` would otherwise add the driver of the clock port to every arc. The
+setup, hold and clock-to-output values count from the ``clk`` and ``hclk`` pins and include the
+block's clock insertion delay, so an input shows a negative setup and a positive hold. The
+supply ports are ``pg_pin`` groups at the library's nominal voltage.
 
 Each constraints file holds one mode as sign-off reads it. The port budgets count from the
 register whose clock arrival is nearest the mean at both corners, and the file names that
@@ -325,7 +326,7 @@ register's clock pin with ``-reference_pin``. ``vrt_func.sdc`` holds ``scan_mode
 ``scan_en`` at 0. ``vrt_shift.sdc`` holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so
 shift and capture are both timed with it.
 
-The check reads every view back. Every text view must name its generator. Each constraints file
+The check reads back all views. The text views must name their generator. Each constraints file
 must read on ``vrt.v`` without a warning and hold ``scan_mode`` as its source does. The
 parasitics must say that they are the single RC corner and annotate every driver of ``vrt.v``
 that has a load. The GDS must hold the structure ``vrt`` and refer to the macro. The abstract

@@ -9,9 +9,7 @@ compensator which frames to read. The block runs at 1.1 GHz on a core clock ``cl
 configuration on a 400 MHz fabric clock ``hclk``, and is implemented flat on ASAP7 with 24
 single-port SRAM macros.
 
-The ports, data formats, registers and resets are specified in the interface document
-(*Vector retimer interface*). This document specifies the function, the units and their
-pipelines, clocking, test, floorplan, power grid and flow.
+The ports, data formats, registers and resets are specified in *Vector retimer interface*.
 
 Function
 --------
@@ -19,23 +17,23 @@ Function
 Coordinates
 ~~~~~~~~~~~
 
-Block positions are given relative to the tile: column ``c`` runs from 0 to 63 and row ``r``
-from 0 to 31 inside the tile. The picture position of a block is ``(64 tx + c, 32 ty + r)``.
-A block lies in the picture when its picture column is from 0 to ``width - 1`` and its
-picture row from 0 to ``height - 1``, with ``width`` and ``height`` from the FRAME register.
-The window of a field covers columns -16 to 79 and rows -8 to 39 of the tile. The apron is
-the ring of blocks with columns -2 to 65 and rows -2 to 33 that lie outside the tile.
+Block positions are given relative to the tile. Inside the tile, column ``c`` runs from 0 to 63
+and row ``r`` from 0 to 31. The picture position of a block is ``(64 tx + c, 32 ty + r)``. A
+block lies in the picture when its picture column is from 0 to ``width - 1`` and its picture row
+from 0 to ``height - 1``, with ``width`` and ``height`` from the FRAME register. The window of a
+field covers columns -16 to 79 and rows -8 to 39 of the tile. The apron is the ring of blocks
+with columns -2 to 65 and rows -2 to 33 that lie outside the tile.
 
 Arithmetic shifts below are on two's complement values, and ``|x|`` is the magnitude.
 
 Projection
 ~~~~~~~~~~
 
-Every window position of both fields is a source. A source outside the picture is not
-projected. A source of the forward field at ``(c, r)`` with vector ``u`` is scaled by
-``s = phase``. A source of the backward field with vector ``u`` is scaled by
-``s = 256 - phase``, because the instant lies ``1 - phase / 256`` of the interval from the
-next frame. The source lands on the target block
+Each window position of both fields is a source. A source outside the picture is not projected.
+A source of the forward field at ``(c, r)`` with vector ``u`` is scaled by ``s = phase``. A
+source of the backward field with vector ``u`` is scaled by ``s = 256 - phase``, because the
+instant lies ``1 - phase / 256`` of the interval from the next frame. The source lands on the
+target block
 
 .. code-block:: text
 
@@ -60,7 +58,7 @@ and background otherwise, with ``background`` and ``threshold`` from the configu
 of the tile.
 
 Its mismatch measures how well the opposite field agrees with the source. The lookup position
-is the source's own end point, rounded to the nearest block:
+is the end point of the source vector, rounded to the nearest block:
 
 .. code-block:: text
 
@@ -106,13 +104,13 @@ order on the stored fields. The better of two values is the one that is
 5. of the lower vector code, read as a 16-bit unsigned number.
 
 The winner's vector, mismatch, class and field are kept, and the hit flags of the update are
-ORed into the entry. Two entries that tie on every key are identical, so the result of a tile
-does not depend on the order in which its updates arrive (design review R1).
+ORed into the entry. Two entries that tie on all keys are identical. The result of a tile
+therefore does not depend on the order in which its updates arrive (design review R1).
 
 Mask cleanup and fill
 ~~~~~~~~~~~~~~~~~~~~~
 
-After every source of a tile has been projected, each block of the tile and its apron has a
+After all sources of a tile have been projected, each block of the tile and its apron has a
 forward hit flag ``f`` and a backward hit flag ``b``. A block outside the picture has both flags
 clear. The cover mask is ``f and not b`` and the uncover mask is ``b and not f``.
 
@@ -126,7 +124,7 @@ the two rings of blocks that the two windows need beyond the tile.
 Apron flags come only from sources of the tile's own window. A vector that reaches an apron
 block from beyond the window is therefore not counted, and the cleanup then differs from one
 over the whole frame. The two agree wherever no horizontal component exceeds 56 pixels and no
-vertical component exceeds 24 pixels (second review, case 6).
+vertical component exceeds 24 pixels (design review S6).
 
 Each block of the tile is then sent as follows.
 
@@ -183,9 +181,9 @@ entries, the even column in bits 31 to 0.
 
 A tile is 2,048 entries in 1,024 words. A write rewrites both entries of a word. The scatter
 unit projects one tile into one tile buffer while the fill stage reads and clears the other.
-Each tile buffer has its own 400 pairs of apron hit flags (1,600 flops for the two) and its own
-copy of the fill configuration (background vector, picture size, tile position), switched and
-cleared with it (second review, case 5).
+Each tile buffer has its own 400 pairs of apron hit flags (1,600 flops for the two) and copy of
+the fill configuration (background vector, picture size, tile position), which are switched and
+cleared with it (design review S5).
 
 Units
 -----
@@ -243,12 +241,13 @@ the 2,304 source words of the tile, those of the forward window first, column by
 each column from the top.
 
 The tile ends in two steps. The sequencer ends its part when every source word has been read
-and handed to a lane, and the lanes and the crossbar have been idle in two cycles in a row.
-Their idle flags are registered and cover a hand-over into the unit in the cycle before, and a
-lane stays busy until the scatter unit has taken its update, so two cycles are enough. The
-scatter unit then hands the tile buffer over when its input buffers, bank queues, loop stages,
-write registers and apron register are empty and the fill stage has finished the previous tile.
-The tile buffer passes to the fill stage with its apron flags and fill configuration.
+and handed to a lane, and the lanes and the crossbar have been idle for two cycles in a row.
+Their idle flags are registered and cover a hand-over into the unit in the cycle before. A lane
+stays busy until the scatter unit has taken its update. Two idle cycles are therefore enough.
+The scatter unit then hands the tile buffer over when its input buffers, bank queues, loop
+stages, write registers and apron register are empty and the fill stage has finished the
+previous tile. The tile buffer passes to the fill stage with its apron flags and fill
+configuration.
 
 Four tiles can be in the block at once: one being loaded, one waiting in the loader, one being
 projected and one being sent.
@@ -277,7 +276,7 @@ is full or is filled in that cycle. Descriptors pass the same way, under ``desc_
 ready outputs stay low after the core reset until the reset clear of the tile buffers is done.
 
 The window of tile column ``tx`` starts at slot ``32 ((2 tx) mod 5)``, so the 160 slots form five
-segments of 32 columns, and every window covers three of them. A row start loads all three
+segments of 32 columns, and each window covers three of them. A row start loads all three
 segments of its window and any other tile the last two. A beat is held while its segment
 belongs to the window of the projected tile or of the waiting tile, and the last beat of a tile
 is also held while the wait register is full (design review R8).
@@ -365,9 +364,9 @@ The source table has eight entries, one for each value of the 3-bit lookup tag (
 An update without a lookup is finished at once, with a mismatch of 255 in the tile and 0 in the
 apron. A lookup reply goes to a sum register that adds the components of the source vector and
 the returned vector, and the saturated mismatch is written into the entry in the next cycle.
-Finished entries leave round robin through the update register. A lookup holds its entry for
-ten cycles when no bank stalls it, so at one source a cycle, of which about 45% land in the
-tile, a lane keeps fewer than five entries in use.
+Finished entries leave round robin through the update register. A lookup holds its entry for ten
+cycles when no bank stalls it. At one source a cycle, of which about 45% land in the tile, a
+lane therefore keeps fewer than five entries in use.
 
 Lookup crossbar
 ~~~~~~~~~~~~~~~
@@ -398,9 +397,9 @@ one lookup, round robin over the lanes whose input register addresses it, and ev
 whose input register reads the same word joins that entry. A queue issues its next waiting entry
 when every lane of the entry grants it. Each lane grants one queue a cycle, from a start queue
 that rotates every cycle, so no lane receives two replies in one cycle. The request register is
-valid for one cycle. A request that the bank refuses, because a loader write has priority, keeps
-its entry and is issued again, so every reply comes exactly four cycles after its issue and the
-crossbar needs no reply buffer. Lookups complete out of order.
+valid for one cycle. A request that the bank refuses because a loader write has priority keeps
+its entry and is issued again. Each reply therefore comes a fixed four cycles after its issue,
+and the crossbar needs no reply buffer. Lookups complete out of order.
 
 With three lanes at one source a cycle, at most about 1.3 lookups a cycle reach the eight
 queues, so a queue takes a lookup in about one cycle in six.
@@ -442,8 +441,9 @@ result. If the addresses match, the merge in cycle 3 takes the word from the wri
 beside the macro, which still holds that update's result, in place of the stale read word.
 
 A bank takes at most one update every two cycles, so the four banks take two updates a cycle.
-With three lanes at one source a cycle, about 1.3 updates a cycle arrive, and at the required
-0.45 sources a lane a cycle 0.6, which loads the banks to 67% and 30%.
+With three lanes at one source a cycle, about 1.3 updates arrive a cycle, which loads the banks
+to 67%. At the required 0.45 sources a lane a cycle, 0.6 updates arrive a cycle, which loads
+them to 30%.
 
 After the core reset the scatter unit writes zeros to all 256 words of all eight macros, one
 word a cycle, before the loader opens its ports.
@@ -464,7 +464,7 @@ column and the hole fill its west neighbour.
 A step of rows 1 to 31 at a column pair of the tile is a read cycle followed by a write cycle.
 The write clears row ``r - 1`` of the pair, whose last read was in that step, and the steps of
 row 31 also clear row 31. Other steps take one cycle. A tile therefore takes 33 x 34 = 1,122
-steps and 31 x 32 = 992 write cycles, 2,114 cycles in all when ``vout`` is never stalled. At the
+steps and 31 x 32 = 992 write cycles, 2,114 cycles in all when ``vout`` is not stalled. At the
 required rate a tile is projected in about 6,800 cycles, so the fill stage has time to spare.
 
 .. table:: Fill stage, from the step's issue
@@ -488,8 +488,8 @@ required rate a tile is projected in about 6,800 cycles, so the fill stage has t
    ======= ======================================================================
 
 A step is issued only while fewer than eight steps (four beats, the output queue and the output
-register) are in flight and not yet sent, so the pipeline never stalls and the queue never
-overflows.
+register) are in flight and not yet sent, so the pipeline does not stall and the queue cannot
+overflow.
 
 Configuration crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,8 +546,8 @@ Two ready paths are combinational within a cycle. A window bank's ready is forme
 loader's write register, and for a source read also from the crossbar's request register. It
 returns in the same cycle to the crossbar, which registers a refusal, and to the sequencer's
 request register. A lane's ready returns from its stage 4 to the sequencer's lane registers.
-The sequencer sits between the two fields, beside the lanes and the crossbar, which keeps both
-paths short.
+The sequencer is placed between the two fields, beside the lanes and the crossbar, which keeps
+both paths short.
 
 The tightest core paths are these.
 
@@ -587,52 +587,52 @@ Clocks, resets and crossings
 
 ``clk`` clocks everything except the AHB slave, the registers and the fabric half of the
 handshakes, which run on ``hclk``. Both internal resets are synchronous. ``rst_n`` is
-synchronised by two flops on ``clk``, so that it both asserts and releases on a ``clk`` edge,
-because an asynchronous assertion would fall into the data of synchronous-reset flops and
-could leave them mixed (second review, case 3). ``hresetn`` asserts the fabric reset through a
-two-flop copy, and releases it as soon as the pin rises, which lets the slave take an address
-phase in the first ``hclk`` cycle after the reset (design review R3). In ``scan_mode`` both
-synchronisers are bypassed.
+synchronised by two flops on ``clk`` so that it both asserts and releases on a ``clk`` edge. An
+asynchronous assertion would fall into the data of synchronous-reset flops and could leave them
+mixed (design review S3). ``hresetn`` asserts the fabric reset through a two-flop copy, and
+releases it as soon as the pin rises, which lets the slave take an address phase in the first
+``hclk`` cycle after the reset (design review R3). In ``scan_mode`` both synchronisers are
+bypassed.
 
-The crossings are the configuration copy and the status snapshot. The side that copies raises
-a request, the other side freezes its data and raises an acknowledge, which falls only after
-the request falls, except in reset. The copy is kept only if the synchronised acknowledge stays
-high from the copy until the request is dropped, for at least the synchroniser depth plus one
-cycle. Otherwise it is discarded and requested again (design review R4). Every crossing path
-has ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``.
+The crossings are the configuration copy and the status snapshot. The side that copies raises a
+request. The other side freezes its data and raises an acknowledge, which falls only after the
+request falls, except in reset. The copy is kept only if the synchronised acknowledge stays high
+from the copy until the request is dropped, for at least the synchroniser depth plus one cycle.
+Otherwise it is discarded and requested again (design review R4). Each crossing path has
+``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``.
 
 Test
 ----
 
-Every flop but the two of each reset synchroniser is a scan flop, on 16 chains balanced to
-within one flop, stitched by placement after global placement. Chains are ordered by clock
-domain with a lockup latch (``DLLx1``) at each change of domain. Every register group with an
-enable is clocked through ``vrt_clock_gate``, an ``ICGx1`` whose test enable is ``scan_en``,
-so that every flop shifts (design review R5). The ``func`` mode holds ``scan_en`` and
-``scan_mode`` at 0. The ``shift`` mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free,
-so that every flop behind a clock gate is clocked and its shift path is timed (second review,
-case 2). In shift the tester drives ``rst_n`` against the clock, and the shift constraints
-give it a hold check that the functional ones leave out, so the flow's own constraints keep
-that hold check and every repair meets it.
+All flops except the two of each reset synchroniser are scan flops, on 16 chains balanced to
+within one flop. The chains are stitched in placement order after global placement. Chains are
+ordered by clock domain with a lockup latch (``DLLx1``) at each change of domain. Each register
+group with an enable is clocked through ``vrt_clock_gate``, an ``ICGx1`` whose test enable is
+``scan_en``, so that all flops shift (design review R5). The ``func`` mode holds ``scan_en`` and
+``scan_mode`` at 0. The ``shift`` mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so
+that each flop behind a clock gate is clocked and its shift path is timed (design review S2). In
+shift the tester drives ``rst_n`` against the clock, and the shift constraints give it a hold
+check that the functional ones leave out. The flow's constraints therefore keep that hold check,
+and each repair meets it.
 
 Floorplan
 ---------
 
 The core was sized at RTL freeze from the synthesised cell area at 52% utilisation, macros
-included, in a 2:1 rectangle with the long edge north, and is kept as a fixed outline since.
-The planned size is about 60,000 cells at synthesis, not the first estimate of 50,000. Three
-lanes is the smallest accepted count and came nearest to the estimate (``runs/03-lane-count.rst``),
-and the lookup crossbar, the apron flags and the scatter queues are larger than estimated. The
-frozen netlist has 60,142 cells, and the tree, hold and repair buffers bring the routed block to
-69,010 in run 15. The frozen netlist with ``LANES`` at 3 gave 8,151 um2 of cells, and the 24 macros take
-24 x 16.72 x 42.0 = 16,853 um2, so the core is 309.96 by 154.98 um in whole rows and sites.
-With the 2.16 um margin the die is 314.28 by 159.30 um, 50,065 um2, which is the outline
-limit. The floorplan stage prints the utilisation that the current netlist gives in that
-outline. Scan insertion then replaces every flop by a larger scan flop, which brings the
-placed utilisation to about 55%.
+included, in a 2:1 rectangle with the long edge north, and has been kept as a fixed outline
+since. The planned size is about 60,000 cells at synthesis, not the first estimate of 50,000.
+Three lanes is the smallest accepted count and came nearest to the estimate
+(``runs/03-lane-count.rst``), and the lookup crossbar, the apron flags and the scatter queues
+are larger than estimated. The frozen netlist has 60,142 cells, and the tree, hold and repair
+buffers bring the routed block to 69,010 in run 15. The frozen netlist with ``LANES`` at 3 gave
+8,151 um2 of cells, and the 24 macros take 24 x 16.72 x 42.0 = 16,853 um2, so the core is 309.96
+by 154.98 um in whole rows and sites. With the 2.16 um margin the die is 314.28 by 159.30 um,
+50,065 um2, which is the outline limit. The floorplan stage prints the utilisation that the
+current netlist gives in that outline. Scan insertion then replaces each flop by a larger scan
+flop, which brings the placed utilisation to about 55%.
 
-The macros sit in two rows of 12. In each row they form six mirrored pairs whose pin edges
-face a shared channel of 14.4 um, which holds both banks' port registers. The backs of two
+The macros are placed in two rows of 12. In each row they form six mirrored pairs whose pin
+edges face a shared channel of 14.4 um, which holds both banks' port registers. The backs of two
 neighbouring pairs face each other across the halos. The north row lies below a strip of
 10.8 um of port registers along the north edge and holds the eight forward-field window
 banks in the west and the four banks of tile buffer 0 in the east. The south row lies on the
@@ -643,13 +643,13 @@ does: the loader and window bank ports, then the sequencer, lanes and crossbar b
 fields, the scatter unit between the two tile buffers, and the fill stage under the ``vout``
 pins. Soft blockages keep logic out of the macro channels beyond the port registers.
 
-The north pins follow the order of the interface document's north edge table, west to east,
-which is the port order of the vector memory engine. The AHB, clock, reset and scan pins are
-on the west edge.
+The north pins follow the order of the north edge table of *Vector retimer interface*, west to
+east, which is the port order of the vector memory engine. The AHB, clock, reset and scan pins
+are on the west edge.
 
-Every port that switches meets one buffer at the port (``buffer_ports`` after global
-placement), so that the block's edge load and timing do not depend on the logic behind it.
-The clock ports are buffered by the tree.
+Each port that switches meets one buffer at the port (``buffer_ports`` after global placement),
+so that the block's edge load and timing do not depend on the logic behind it. The clock ports
+are buffered by the tree.
 
 Power grid
 ----------
@@ -659,20 +659,20 @@ down to the rails and to the macros' M4 supply stripes. Signals route on M1 to M
 
 The drop is judged with feeds only where the M8 and M9 straps meet the core edge, as for a
 block inside a continuous top-level grid. ``flow/power_sources.tcl`` finds those strap ends
-in the database and writes them for sign-off to ``signoff/power_sources.toml``. Sign-off adds the 2 mW of each macro to the power of its
-Liberty view (about 3 mW with its clock running every cycle), so the grid is sized for about
-5 mW a macro and 225 mA a rail. The limit of 3% of the supply allows 21 mV at the typical
-corner's 0.7 V. The M9 straps are 1.6 um wide at a pitch of 6.4 um for each net, a quarter of
-the layer. The M8 straps are 0.36 um wide over the rails of their own net at a pitch of
-1.62 um, 22% of the layer for each net, and meet every M9 strap of their net with a via. The
-M8 straps are drawn by the flow's own script, because the grid generator does not place a
-horizontal strap layer directly above horizontal rails. The generator's stacks from the rails
-and the macro stripes already pass M8 on each net's rails, so the script's M8 to M9 cuts keep
-the deck's V8 spacing from the stacks' cuts, and a strap end that falls inside a stack's M8
-pad is carried to the pad's edge. Run 13 had drawn its cuts over the stacks' cuts, which made
-cuts of no legal size (13,840 ``V8.W.1`` markers) and edges shorter than the deck's 40 nm at
-the macro halos (``M8.L.1``). Each macro's clock is gated by its
-access enable, so an idle macro draws only leakage.
+in the database and writes them for sign-off to ``signoff/power_sources.toml``. Sign-off adds
+the 2 mW of each macro to the power of its Liberty view (about 3 mW with its clock running every
+cycle), so the grid is sized for about 5 mW a macro and 225 mA a rail. The limit of 3% of the
+supply allows 21 mV at the typical corner's 0.7 V. The M9 straps are 1.6 um wide at a pitch of
+6.4 um for each net, a quarter of the layer. The M8 straps are 0.36 um wide over the rails of
+their own net at a pitch of 1.62 um, 22% of the layer for each net, and meet every M9 strap of
+their net with a via. The M8 straps are drawn by a flow script, because the grid generator does
+not place a horizontal strap layer directly above horizontal rails. The generator's stacks from
+the rails and the macro stripes already pass M8 on each net's rails, so the script's M8 to M9
+cuts keep the deck's V8 spacing from the stacks' cuts, and a strap end that falls inside a
+stack's M8 pad is carried to the pad's edge. Run 13 had drawn its cuts over the stacks' cuts,
+which made cuts of no legal size (13,840 ``V8.W.1`` markers) and edges shorter than the deck's
+40 nm at the macro halos (``M8.L.1``). Each macro's clock is gated by its access enable, so an
+idle macro draws only leakage.
 
 Clock tree
 ----------
@@ -681,12 +681,12 @@ The clock enters on the west edge, where a root buffer drives a trunk along the 
 logic band. The trunk ends in eight taps, each in the middle of an equal strip of the core,
 and every register and clock gate of ``clk`` hangs on the tap of its strip. The tree builder
 buffers the trunk and builds the tree below each tap, with wires estimated on M5 and M6, the
-layers that the tree uses. The trunk nets take a rule of double spacing at the layers' own
-width; double width gave widths that the deck allows on no layer from M4 to M7. Each
+layers that the tree uses. The trunk nets take a rule of double spacing at the default width of
+each layer. Double width gave widths that the deck allows on no layer from M4 to M7. Each
 macro's clock pin is the only load of the clock gate in its wrapper, so the macros hang on the
-register tree through their gates and get no tree of their own. Before the tree is built,
-each of these gates is moved beside its macro's clock pin, outside the halo: placed by the
-logic around them, some stood 20 to 36 um from the pin, and their output slew broke the
+register tree through their gates and get no tree of their own. Before the tree is built, each
+of these gates is moved beside its macro's clock pin, outside the halo. When they were placed by
+the logic around them, some were 20 to 36 um from the pin, and their output slew exceeded the
 gate's 320 ps limit at the slow corner.
 
 Most flops sit behind one of the 293 clock gates, in groups of 1 to 800. The tree builder
@@ -696,9 +696,9 @@ scan chains take each gated group whole, so that a shift path between neighbours
 the skew inside one branch.
 
 The builder places each leaf buffer at the centre of its sub-region of the tree and then
-legalises it. Where that centre falls in a macro row, the buffer lands in a channel, and in
-run 14 some leaf buffers stood 50 to 80 um from a compact group of registers. Those leaf nets
-broke the clock pin slew limit of 60 ps at TT once routed. Each buffer whose loads are all
+legalises it. Where that centre falls in a macro row, the buffer is placed in a channel, and in
+run 14 some leaf buffers were 50 to 80 um from a compact group of registers. Once routed, those
+leaf nets exceeded the clock pin slew limit of 60 ps at TT. Each buffer whose loads are all
 register or gate clock pins is therefore moved to the middle of its loads, together with the
 dummy loads that the builder hung on it for balance, before the tree is legalised and timed.
 ``make clock-slew`` checks the register clock pins against 60 ps at TT on the wires of the
@@ -707,9 +707,9 @@ the detailed route's extraction is the one that counts.
 
 The port budgets count from the mean arrival. After the tree, ``flow/port_skew.tcl`` moves
 any port register that is clocked more than 20 ps after the mean one buffer up its branch,
-and moves a clock gate instead where all of its loads are such registers. One move gains 20
-to 35 ps, and a register behind the delay buffers of an ungated branch needs more than three,
-so the step runs up to six rounds and measures the arrivals after the last one. The
+and moves a clock gate instead where all of its loads are such registers. One move gains 20 to
+35 ps, and a register behind the delay buffers of an ungated branch needs more than three moves.
+The step therefore runs up to six rounds and measures the arrivals after the last one. The
 constraints are then read again with the tree built, and timing and hold are repaired at
 both corners.
 
@@ -728,7 +728,7 @@ The flow takes its layers, standard-cell views and cell lists from
 installed ASAP7 kit's LEF, Liberty and platform settings. It narrows the kit and adds nothing
 to it. Every stage sources the file, so a later block changes this script and not the
 stages. A cell list that matches nothing in the kit stops the set-up. The SRAM views and the
-kit's own RC settings are read from the kit directly.
+kit's RC settings are read from the kit directly.
 
 .. table::
 
@@ -749,12 +749,12 @@ kit's own RC settings are read from the kit directly.
    hold fixing         ``BUFx2`` in LVT and RVT and ``BUFx3`` in RVT
    tie                 ``TIEHIx1`` and ``TIELOx1`` in LVT
    tap                 ``TAPCELL`` in LVT
-   fill                ``DECAPx10`` to ``DECAPx1`` and the fillers, every threshold
+   fill                ``DECAPx10`` to ``DECAPx1`` and the fillers, all thresholds
    scan                ``SDFHx1`` to ``SDFHx4`` in LVT, and ``DLLx1`` as lockup latch
    =================== ===============================================================
 
-The pin layers are the platform's own (M4 on the west edge, M5 on the north). The per-layer
-values for wire estimates are the project's, in ``flow/layer_rc.tcl`` (Wire estimates).
+The pin layers are those of the platform (M4 on the west edge, M5 on the north). The per-layer
+values for wire estimates are set by the project in ``flow/layer_rc.tcl`` (see Wire estimates).
 
 Timing closure
 --------------
@@ -764,24 +764,24 @@ Wire estimates
 
 Before detailed routing the stages estimate wires with a resistance and a capacitance for
 each layer that are fitted to the extraction of this block. ``make rc-fit`` writes them to
-``flow/layer_rc.tcl`` from the routed database. Every routed signal and clock net is
-extracted as sign-off extracts it, with the kit's rules and via resistances. Each net's
-extracted wire capacitance (ground and coupling, without pins) is shared out among its
-layers in proportion to its routed length on each, weighted by a least-squares fit over the
-nets, and a layer's capacitance is its share over the length that the global route puts on
-it. A fit over nets alone weighs every net alike, so the many short M2 nets set the values,
-and run 13's estimate put 35% too much capacitance on M2. The resistance comes from a
-least-squares fit over the nets, each weighted by its extracted capacitance, because a net's
-wire delay grows with its resistance times its capacitance and an unweighted fit is set by
-the many short nets. Vias keep the kit's resistance, which extraction also uses, except the
-via from each pin up to M2. The estimate leaves that via hanging from the pin's node rather
-than in series with it, so its resistance stays in the fitted wire. A layer with under 1% of
-the wire takes the resistance of the nearest fitted layer. The values are
-taken against the global route, not the detailed route, because the estimate multiplies
-them by the global route's lengths, so the detours and layer changes of detailed routing
-are carried in the values. The single signal and clock values for placement are each
-class's extracted total over its routed length. The stages from placement to the ECO round
-read ``flow/layer_rc.tcl`` over the kit's values; M8, M9 and the vias keep the kit's.
+``flow/layer_rc.tcl`` from the routed database. Each routed signal and clock net is extracted as
+sign-off extracts it, with the kit's rules and via resistances. Each net's extracted wire
+capacitance (ground and coupling, without pins) is shared out among its layers in proportion to
+its routed length on each, weighted by a least-squares fit over the nets, and a layer's
+capacitance is its share over the length that the global route puts on it. A fit over nets alone
+weighs every net alike, so the many short M2 nets set the values, and run 13's estimate put 35%
+too much capacitance on M2. The resistance comes from a least-squares fit over the nets, each
+weighted by its extracted capacitance, because a net's wire delay grows with its resistance
+times its capacitance and an unweighted fit is set by the many short nets. Vias keep the kit's
+resistance, which extraction also uses, except the via from each pin up to M2. The estimate
+leaves that via hanging from the pin's node rather than in series with it, so its resistance
+stays in the fitted wire. A layer with under 1% of the wire takes the resistance of the nearest
+fitted layer. The values are taken against the global route, not the detailed route, because the
+estimate multiplies them by the global route's lengths. The detours and layer changes of
+detailed routing are thus carried in the values. The single signal and clock values for
+placement are each class's extracted total over its routed length. The stages from placement to
+the ECO round read ``flow/layer_rc.tcl`` in place of the kit's values, except on M8, M9 and the
+vias, which keep the kit's.
 
 The values in use were fitted to run 14's routed database by ``make rc-fit`` at 3842c52. They
 are given per micron of wire.
@@ -806,14 +806,14 @@ are given per micron of wire.
 ``make correlation`` runs the global router again on the routed netlist, estimates the wires
 from it with the fitted values, and compares the result with extraction. Both it and
 ``make rc-fit`` remove the detailed wires in their own session first, after extraction, and
-read the clocks before the global route. The global router skips every net that has a
-detailed route, and the estimate then read the guides kept in the database instead, whose
-pin cells no longer matched the routed pins (``EST-0026`` on some 500 pins of run 14 before
-the message limit). Without the clocks, the clock nets were routed as signal nets. Extraction gives
-one wire capacitance for each net. It is shared out among the layers in proportion to the
-net's routed length on each, weighted by a fit of the extraction alone, so that the
-reference does not depend on the values under test. M1 is reported but not judged, because
-the global router does not use it and the detailed router uses it only for pin access.
+read the clocks before the global route. The global router skips every net that has a detailed
+route. Before the detailed wires were removed, the estimate read the guides kept in the database
+instead, whose pin cells no longer matched the routed pins (``EST-0026`` on some 500 pins of
+run 14 before the message limit). Without the clocks, the clock nets were routed as signal nets.
+Extraction gives one wire capacitance for each net. It is shared out among the layers in
+proportion to the net's routed length on each, weighted by a fit of the extraction alone, so
+that the reference does not depend on the values under test. M1 is reported but not judged,
+because the global router does not use it and the detailed router uses it only for pin access.
 
 .. table::
 
@@ -830,9 +830,9 @@ Stage margins
 
 Each stage repairs setup to a margin that covers the slack the next stage takes away, so
 that the next stage starts without a violation. ``make margins`` compares the endpoint slacks
-that each stage writes at its end, in func mode at the slow corner, with those that the next
-stage writes before its own repair, under the flow's constraints, which differ from func
-only on the scan enable's paths. A stage's loss on an endpoint is its slack there less the
+that each stage writes at its end with those that the next stage writes before its repair, in
+func mode at the slow corner. Both are timed under the flow's constraints, which differ from
+func only on the scan enable's paths. A stage's loss on an endpoint is its slack there less the
 next stage's, taken on the 1,000 worst ``clk`` endpoints of the next stage. The margin must
 be at least the loss on 95% of them. The next stage after global route is the detailed route
 with extracted wires, before the ECO round.
@@ -864,9 +864,9 @@ global route (run 14a), and then held in the full run 15.
 Once the tree is built, a clock gate's clock pin is reached before its registers' by the
 gate's delay and the branch below it. In run 15's tree at the slow corner the median lead
 was 121 ps over the 269 register gates (72 ps to 266 ps) and 151 ps over the 24 macro gates.
-Global placement and placement therefore give every gate's clock pin an ideal latency of
--120 ps, or -150 ps where the gate drives a macro, and its output a latency of 0, so that
-the enables are repaired against the early clock while the registers keep the ideal one.
+Global placement and placement therefore give each gate's clock pin an ideal latency of -120 ps,
+or -150 ps where the gate drives a macro, and its output a latency of 0, so that the enables are
+repaired against the early clock while the registers keep the ideal one.
 
 ECO round
 ~~~~~~~~~
@@ -879,7 +879,7 @@ with delay buffers, hold in shift on ``rst_n`` included. Every cell that the rep
 alone is locked while the new and resized cells are legalised, so that the rest of the block
 keeps the placement that was timed. The global router routes the nets whose pins changed or
 moved, and the detailed router then routes every net again from its guides, as the detailed
-route stage did. Rerouting only the changed nets and keeping every other wire was tried on
-run 13's database: the router stopped once at a pin without an access point beside a new
-cell (DRT-1231), and once that net was rerouted too it stayed at about 600 markers for 28
-passes, shorts against kept wires that it would not move.
+route stage did. Rerouting only the changed nets and keeping all other wires was tried on
+run 13's database. The router stopped once at a pin without an access point beside a new cell
+(DRT-1231). With that net rerouted too, it stayed at about 600 markers for 28 passes, with
+shorts against kept wires that it would not move.
