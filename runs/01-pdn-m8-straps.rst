@@ -9,7 +9,7 @@ M2 rails were defined in one grid.
    [ERROR PDN-0179] Remaining channel ... on M2
 
 The grid generator takes the first strap layer above the rails as the one that must cross
-them, and horizontal M8 never crosses the horizontal rails. The M9 straps stay with the grid
+them, and horizontal M8 cannot cross the horizontal rails. The M9 straps stay with the grid
 generator, with via stacks to the rails and to the macros' M4 supply stripes. The M8 straps
 are now drawn by ``flow/pdn.tcl`` through the database, 0.36 um wide on rails of their own net
 at a pitch of 1.62 um, with VIA89 cuts at a pitch of 0.114 um where they cross an M9 strap of

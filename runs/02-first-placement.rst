@@ -5,9 +5,9 @@ The full RTL with ``LANES`` at 4 went through synthesis, floorplan, pins, macros
 scan swap, stitching and placement for the first time.
 
 Two faults stopped it on the way. Placement stopped with EST-0104 (inconsistent parasitics
-state) because the tie cells were split after the parasitics estimate; they are now split
-first. The flow's checks then found 278 supply pins on no net, on the tie, scan and repair
-cells added after the power grid; ``global_connect`` now runs before the database is saved.
+state) because the tie cells were split after the parasitics estimate. They are now split first.
+The flow's checks then found 278 supply pins on no net, on the tie, scan and repair cells added
+after the power grid. ``global_connect`` now runs before the database is saved.
 
 .. table::
 

@@ -13,7 +13,7 @@ through the fill stage's beat and tile counters:
      0.1  881.9 ^ u_fill_stage/status_tiles[0]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
    -31.3   slack (VIOLATED)
 
-A port must reach a flop with no more than a few gates behind it. The fill stage now counts
+An input port must reach a flop through no more than a few gates. The fill stage now counts
 beats and returns output credits from a registered copy of each transfer, one cycle behind
 the port, and ``vout_ready`` only steers the output register and its queue pointer. The
 scatter unit's bank queues were cut from four entries to two in the same change (unit
@@ -35,4 +35,4 @@ simulation kept up at 0.8 updates a cycle).
 
 The worst path is now inside the lookup crossbar, from a queue entry's used flag through the
 issue scheduler to the reply delay line, 8.3 ps positive. Clocks are ideal at placement and no
-timing repair has run yet; the clock tree and the repair after it come next.
+timing repair has run yet. The clock tree and the repair after it come next.

@@ -21,7 +21,7 @@ the taps. Four structures were tried before this one:
    ========================================== =============== ========
 
 With the tool limited to the tap nets, the branches behind clock gates were not balanced. The
-last structure keeps the plan's trunk and the tool's balance.
+last structure keeps the planned trunk and the tool's balance.
 
 .. table::
 

@@ -34,7 +34,7 @@ between a flop and a clock gate's pin, and the path from one scan flop's output 
 one's scan input is a single wire. The macro write data needs its 50 ps of hold at every
 corner.
 
-Next: stitch each chain in an order that keeps neighbours on one clock gate, and so on one
-leaf of the tree, before crossing to the next gate; reorder the chains after the tree; and
-balance the gated branches against the free ones. Each is judged by the hold buffer count
-after the tree, against 13,412 here.
+The next steps are to stitch each chain in an order that keeps neighbours on one clock gate, and
+so on one leaf of the tree, before crossing to the next gate, to reorder the chains after the
+tree, and to balance the gated branches against the free ones. Each is judged by the hold buffer
+count after the tree, against 13,412 here.

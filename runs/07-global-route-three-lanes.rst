@@ -15,17 +15,17 @@ with the layer adjustments of ``flow/groute.tcl`` (M2 0.4, M3 0.3, M4 to M7 0.15
    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
    groute: setup wns -56.3 ps, tns -685.7 ps (slow), hold wns -33.3 ps (fast), cells 77155
 
-Routing fits: no layer overflows, and the usage is 38% on M2, 42% on M3, 25% on M4 and M5 and
-7% on M6 and M7. Timing does not hold. Repair closed setup (+10.1 ps) and hold (+10.0 ps)
-against the routes it started from, and the stage's closing report, after detailed placement
-had legalised the 1,081 new and resized cells, read -56.3 ps setup and -33.3 ps hold. The
-worst hold endpoint before repair was a port register of the descriptor input
-(``u_window_loader/desc_port[2]``), which the tree clocks later than the mean arrival that the
-input budget counts from.
+Routing fits. No layer overflows, and the usage is 38% on M2, 42% on M3, 25% on M4 and M5 and 7%
+on M6 and M7. Timing does not hold. Repair closed setup (+10.1 ps) and hold (+10.0 ps) against
+the routes it started from. After detailed placement had legalised the 1,081 new and resized
+cells, the stage's closing report read -56.3 ps setup and -33.3 ps hold. The worst hold endpoint
+before repair was a port register of the descriptor input (``u_window_loader/desc_port[2]``),
+which the tree clocks later than the mean arrival that the input budget counts from.
 
-Detailed routing was not started, because timing is not nearly met.
+Detailed routing was not started, because timing is far from met.
 
-Next: find whether the loss after legalisation is in the cells that moved or in parasitics
-estimated from routes that no longer match the placement (reroute incrementally before the
-closing report); cut the hold work after the tree (``06-hold-after-clock-tree.rst``); give
-the port registers useful skew toward the mean arrival.
+The next steps are to find whether the loss after legalisation is in the cells that moved or in
+parasitics estimated from routes that no longer match the placement (reroute incrementally
+before the closing report), to cut the hold work after the tree
+(``06-hold-after-clock-tree.rst``), and to give the port registers useful skew toward the mean
+arrival.

@@ -1,8 +1,8 @@
 Detailed routing blocked by the rail via stacks
 ===============================================
 
-Run 11 started detailed routing on the global route of run 10, with 8 threads. The router
-met about 62,000 violations after its first pass and did not clear them.
+Run 11 started detailed routing on the global route of run 10, with 8 threads. The router found
+about 62,000 violations after its first pass and did not clear them.
 
 .. code-block:: text
 
@@ -17,7 +17,7 @@ met about 62,000 violations after its first pass and did not clear them.
 
 After three passes of about 20 minutes each, 17,054 of the 22,970 violations were M3 shorts,
 and the count was falling by 2% a pass. The run was stopped. Run 12 (the stage scripts of
-c18064f, with the port register step) had reached the same router on its own global route
+c18064f, with the port register step) had reached the same stage on its own global route
 (-4.1 ps setup, +3.8 ps hold, no overflow) and was stopped with it.
 
 The grid generator joined each M9 strap to every rail of its net with a via stack 14 cuts

@@ -37,17 +37,16 @@ congestion map is ``vrt_groute_congestion.png``.
    :alt: routing congestion after global route
 
 Timing was lost after repair at global route, with cells moved by at most 2.4 um in
-legalisation. The worst paths show the cause in the routed clock nets: the top net of the
-tree under tap 1 carries 65.6 fF, and the buffer after it takes 76 ps at the fast corner
-and 92 ps at the slow one. The tree was built on estimates of M5 and M6, and the router
-took the clock nets from M4 upwards.
+legalisation. The worst paths show the cause in the routed clock nets. The top net of the tree
+under tap 1 carries 65.6 fF, and the buffer after it takes 76 ps at the fast corner and 92 ps at
+the slow one. The tree was built on estimates of M5 and M6, and the router took the clock nets
+from M4 upwards.
 
 The ECO round stopped twice. Its setup repair first failed on buffering
-(``RSZ-0074 Failed to build tree from global routes``); with buffering left out it resized
+(``RSZ-0074 Failed to build tree from global routes``). With buffering left out, it resized
 cells and inserted 120 hold buffers, but the detailed route after it ended with 2,301,143
-violations and ``checkConnectivity break, net desc_data[11]``. The finish stage therefore
-starts from the detailed route until the ECO round is mended (``FINISH_FROM`` in
-``flow/backend.mk``).
+violations and ``checkConnectivity break, net desc_data[11]``. The finish stage therefore starts
+from the detailed route until the ECO round is fixed (``FINISH_FROM`` in ``flow/backend.mk``).
 
 Sign-off
 --------
@@ -135,7 +134,7 @@ after it. The margins of placement and the clock tree must come from these losse
 estimates must take the tree into account.
 
 The hand-off views were written from this database with the rules of ``flow/views.mk``, run
-by hand on its folder, and their check passed: an abstract of 314.28 by 159.3 um, a slow and
+separately on its folder, and their check passed: an abstract of 314.28 by 159.3 um, a slow and
 a fast model of 563 arc sets each (``clk`` to ``desc_ready`` 767.9 ps slow, 482.0 ps fast),
 the netlist, the SPEF, the GDS and an SDC with 767 port delays against a reference pin. The
 39 ports without an arc are the unread inputs, the constant outputs and the two scan

@@ -8,7 +8,7 @@ changed:
 
 - the power grid's M8 to M9 cuts, which now keep the deck's V8 spacing from the cuts of
   pdngen's stacks instead of overlapping them;
-- the trunk rule, now double spacing at the layers' own width;
+- the trunk rule, now double spacing at the default width of each layer;
 - the 24 SRAM clock gates, moved beside their macros' clock pins before the tree;
 - a buffer at every switching port (``buffer_ports``: 186 inputs, 130 outputs);
 - the flow's constraints, which now keep the hold check of ``rst_n`` that the shift mode
@@ -18,8 +18,8 @@ changed:
 - the ECO round, which now completes (below), so the finish stage starts from it.
 
 The layout picture and the congestion map in ``runs/`` are now run 15's
-(``12-frozen-outline-and-clock-leaves.rst``); run 15 has the same floorplan and its global
-route the same layer use to 0.3%.
+(``12-frozen-outline-and-clock-leaves.rst``). Run 15 has the same floorplan, and its global
+route has the same layer use to within 0.3%.
 
 Stages
 ------
@@ -31,20 +31,20 @@ Stages
                     WNS (ps)            WNS (ps)
    ================ ========= ========= ========= ======== ====================================
    placement        +52.8     0         --       --       ideal clocks, fitted wire values
-   clock tree       -78.2     -211.4    -66.8    62,542   before repair; mean latency 486 ps
+   clock tree       -78.2     -211.4    -66.8    62,542   before repair, mean latency 486 ps
    clock tree       +14.7     0         +7.0     68,287   5,727 hold buffers
-   global route     -4.8      -4.8      -9.7     68,287   before repair; no overflow
+   global route     -4.8      -4.8      -9.7     68,287   before repair, no overflow
    global route     +15.3     0         +2.8     68,955   38 hold buffers
-   detailed route   +7.0      0         -0.7     68,955   extracted; 0 router markers, 46 min
-   ECO round        +5.6      0         +4.2     68,980   25 hold buffers; 0 markers, 53 min
+   detailed route   +7.0      0         -0.7     68,955   extracted, 0 router markers, 46 min
+   ECO round        +5.6      0         +4.2     68,980   25 hold buffers, 0 markers, 53 min
    ================ ========= ========= ========= ======== ====================================
 
-Slacks are the flow's, under its own constraints (``constraints/flow.sdc`` with the test
-settings of ``flow/load.tcl``), setup at the slow corner and hold at the fast one. Run 13
-lost 34 ps of setup and 41 ps of hold from the tree to the detailed route; run 14 lost 8 ps
-and 8 ps. The global route congestion map is ``vrt_groute_congestion.png``: no overflow,
-M2 35%, M3 35%, M4 22%, M5 13%, M6 5% and M7 0.3% in use, with the densest area in the
-band at about x = 90 um, between the two window fields.
+Slacks are the flow's, under its constraints (``constraints/flow.sdc`` with the test settings of
+``flow/load.tcl``), setup at the slow corner and hold at the fast one. Run 13 lost 34 ps of
+setup and 41 ps of hold from the tree to the detailed route, and run 14 lost 8 ps of each. The
+global route congestion map is ``vrt_groute_congestion.png``. It shows no overflow, with M2 35%,
+M3 35%, M4 22%, M5 13%, M6 5% and M7 0.3% in use, and the densest area in the band at about
+x = 90 um, between the two window fields.
 
 Detailed routing fell from 19,084 markers after the first pass to 2,734, 1,784, 80 and 1,
 and ended at 0 in 46 minutes.
@@ -56,11 +56,11 @@ The round times the routed block on the detailed route stage's extraction, repai
 routes again. Two ways of routing after the repair were tried first on run 13's routed
 database (runs on ``/var/cache``, logs not kept):
 
-- Rerouting only the changed nets, with the guides of every other net set aside: the router
-  stopped after its first pass over the block (20 minutes) with ``DRT-1231`` on the scan
-  enable pin of an untouched flop beside a new cell. With that net rerouted too, the first
-  pass completed, and the router then stayed between 599 and 636 markers for 28 passes,
-  shorts and spacing against kept wires, which it did not move.
+- Rerouting only the changed nets, with the guides of all other nets set aside. The router
+  stopped after its first pass over the block (20 minutes) with ``DRT-1231`` on the scan enable
+  pin of an untouched flop beside a new cell. With that net rerouted too, the first pass
+  completed, and the router then stayed between 599 and 636 markers for 28 passes, with shorts
+  and spacing violations against kept wires, which it did not move.
 - Routing every net again from its guides, as the detailed route stage does, after the
   untouched cells are locked while the new ones are legalised. This is what
   ``flow/eco.tcl`` now does.
@@ -73,8 +73,8 @@ Sign-off
 --------
 
 The whole run with ``--record`` (folder ``build/signoff-run14``) read the pending list of
-run 13, so its verdict was ``SIGNOFF FAIL``: 23 checks passed, and the rows of every item
-that now passes were stale. With those rows removed, a second whole run on the same database
+run 13, so its verdict was ``SIGNOFF FAIL``. It passed 23 checks, and the rows of the items that
+now passed were stale. With those rows removed, a second whole run on the same database
 (``build/signoff-run14b``) ended ``SIGNOFF OPEN vrt (not signed off): 27 passed; open: drc,
 clocks``, with ``record`` passing against the figures of the first:
 
@@ -107,22 +107,22 @@ clocks``, with ``record`` passing against the figures of the first:
 The items still failing, each in ``signoff/pending``:
 
 - Clock pin slew at TT, 94.4 ps against 60 ps on 42 register pins (run 13: 83.1 ps on 36).
-  The flow's own report after the tree and after global route found no clock pin over
-  80 ps at the slow corner, so the slew comes with the detailed route. A count of run 13's
-  tree showed 87 of its 2,464 clock nets with a sink more than 40 um from the driver, up to
-  100 um, mostly in the branches behind the gates of the fill stage's link clock and the
-  window loader's write clocks, whose registers spread over the whole band. A trial of
+  The flow's report after the tree and after global route found no clock pin over 80 ps at the
+  slow corner, so the slew comes with the detailed route. A count of run 13's tree showed 87 of
+  its 2,464 clock nets with a sink more than 40 um from the driver, up to 100 um, mostly in the
+  branches behind the gates of the fill stage's link clock and the window loader's write clocks,
+  whose registers spread over the whole band. A trial of
   ``repair_clock_nets -max_wire_length 50`` after the tree (on run 13's placement) raised
   the hold buffers from 6,240 to 7,839 and the registers more than 30 ps from the mean
   arrival from 1,109 to 3,652, and was not taken.
 - Port skew at SS, 48.97 ps against 45.45 ps on 2 of 270 port registers (the window
   loader's ``vin_open``, 49 ps after the mean). The port skew step left one register more
-  than 20 ps late after three rounds at the tree; TT and FF pass.
-- ``M8.L.1``, 8 markers at x = 246.28 um: M8 strap ends at the halo of the macro
-  ``g_bank[1].u_buffer0`` stop 26 nm short of an M8 piece of pdngen's stack there. The grid
-  script carried strap ends only to via pads. After run 14 it also takes pdngen's own M8
-  pieces; on run 14's macros the strap there now ends at 246.294 um, flush with the piece,
-  which was read from the database, not from a DRC run.
+  than 20 ps late after three rounds at the tree. TT and FF pass.
+- ``M8.L.1``, 8 markers at x = 246.28 um, where M8 strap ends at the halo of the macro
+  ``g_bank[1].u_buffer0`` stop 26 nm short of an M8 piece of pdngen's stack. The grid script
+  carried strap ends only to via pads. After run 14 it also takes pdngen's M8 pieces. On
+  run 14's macros the strap there now ends at 246.294 um, flush with the piece, as read from the
+  database, not from a DRC run.
 
 Every other marker of the deck is in the 21 rules that stock blocks break too. The run 13
 markers of the trunk rule (``M*.W.3``, ``M5.AUX.3``, ``Rect_Only``) and of the grid's cuts
@@ -132,9 +132,9 @@ fed only at the strap ends on the core edge, is 1.65% on VDD (11.6 mV) and 1.62%
 Project checks
 --------------
 
-On the final database: SLVT 18.7% of 68,980 logic cells (``flow/check_cells.tcl``); the
-scan shift through the final netlist passes on all 16 chains (``make scan-shift-final``,
-1,030 bits over 879 shift cycles); the hand-off views were written and their check passed
+On the final database, SLVT cells are 18.7% of 68,980 logic cells (``flow/check_cells.tcl``),
+the scan shift through the final netlist passes on all 16 chains (``make scan-shift-final``,
+1,030 bits over 879 shift cycles), and the hand-off views were written and their check passed
 (``make views``).
 
 ``make correlation`` compared the estimate with run 14's extraction, using the layer values
@@ -155,19 +155,19 @@ fitted to run 13, which the stages of run 14 read:
 The wire capacitance now agrees on every layer, on a block that the values were not fitted
 to, but the estimated slack is 18 ps better than the extracted one on average. The endpoint
 with the largest difference, ``u_lookup_crossbar/g_reply[2].vector[15]`` (174.0 ps
-estimated, 108.8 ps extracted), was timed both ways: the data nets of its path, in the
-lookup crossbar where the congestion map is densest, extract 12% to 27% above their
-estimate (23.5 fF against 29.9 fF on the buffer ``place3758``), while the clock root nets,
-which carry the trunk's spacing rule, extract about 37% below theirs. Values fitted on the
-signal nets alone moved no layer by more than 2.4%, so the per-layer values are not the
-cause; the detours of congested areas, which layer totals average over the whole block,
-are the likely one, and were not measured. The 1,000 and more ``EST-0026`` warnings (a pin without a route) came from the global
-route of that comparison, which routed no net at all (``Routed nets: 0``), because the
-router skips every net with a detailed route. The estimate then read the guides kept in the
-database, whose pin cells no longer matched the routed pins, so some pins had no wire. With
-the wires removed in the comparison's own session and the clocks read first, every one of
-the 69,669 nets is routed again (2,484 of them as clock nets), no ``EST-0026`` is left, and
-the estimate's total is 99,822 fF against 99,691 fF extracted. The slack did not move:
+estimated, 108.8 ps extracted), was timed both ways. The data nets of its path, in the lookup
+crossbar where the congestion map is densest, extract 12% to 27% above their estimate (23.5 fF
+against 29.9 fF on the buffer ``place3758``), while the clock root nets, which carry the trunk's
+spacing rule, extract about 37% below theirs. Values fitted on the signal nets alone moved no
+layer by more than 2.4%, so the per-layer values are not the cause. The likely cause is the
+detours of congested areas, which layer totals average over the whole block, and these were not
+measured. The more than 1,000 ``EST-0026`` warnings (a pin without a route) came from the global
+route of that comparison, which routed no nets (``Routed nets: 0``) because the router skips
+every net with a detailed route. The estimate then read the guides kept in the database, whose
+pin cells no longer matched the routed pins, so some pins had no wire. With the wires removed in
+the comparison's own session and the clocks read first, all 69,669 nets are routed again (2,484
+of them as clock nets), no ``EST-0026`` is left, and the estimate's total is 99,822 fF against
+99,691 fF extracted. The slack did not move:
 
 .. code-block:: text
 
@@ -196,8 +196,8 @@ its repair:
 The median placement loss is 51 ps, about what the 5% late and early derates take on some
 490 ps of clock latency, and the largest losses are at clock gate enables, whose gate is
 clocked earlier than the registers (311 ps on the window loader's write gates). Trial 14a
-ran placement, tree and global route again from run 14's scan netlist with margins of 100
-and 50 ps: placement repair resized 35 cells and added 15, the cell area at global route was
-10,343.6 um2 against 10,342.4, and placement and the tree covered 95.1% and 99.8% of their
-next stages' worst endpoints. Those margins are now in the flow; the global route margin
-stays at 25 ps, short of the 48 ps lost, until the estimate's slack agrees better.
+ran placement, tree and global route again from run 14's scan netlist with margins of 100 and
+50 ps. Placement repair resized 35 cells and added 15, the cell area at global route was
+10,343.6 um2 against 10,342.4, and placement and the tree covered 95.1% and 99.8% of their next
+stages' worst endpoints. Those margins are now in the flow. The global route margin stays at
+25 ps, short of the 48 ps lost, until the estimate's slack agrees better.

@@ -5,7 +5,7 @@ Run 15 took the RTL of run 4 from the floorplan to a GDS with the stage scripts 
 at 8 threads, and ``make signoff`` then ran the sign-off command whole. Against run 14 it
 changed three things: the floorplan keeps the outline frozen at RTL freeze as a fixed figure
 (core 309.96 by 154.98 um, die 50,065 um2), placement and the tree repair setup to margins
-of 100 and 50 ps, and the grid script carries M8 strap ends to pdngen's own M8 pieces.
+of 100 and 50 ps, and the grid script carries M8 strap ends to pdngen's M8 pieces.
 
 Stages
 ------
@@ -17,12 +17,12 @@ Stages
                     WNS (ps)            WNS (ps)
    ================ ========= ========= ========= ======== ====================================
    placement        +100.4    0         --        --       ideal clocks, fitted wire values
-   clock tree       -78.2     -89.7     -66.8     62,557   before repair; mean latency 486 ps
+   clock tree       -78.2     -89.7     -66.8     62,557   before repair, mean latency 486 ps
    clock tree       +14.7     0         +7.0      68,320   5,726 hold buffers
-   global route     +15.0     0         -10.0     68,320   before repair; no overflow
+   global route     +15.0     0         -10.0     68,320   before repair, no overflow
    global route     +20.0     0         +5.6      68,958   31 hold buffers
-   detailed route   +17.4     0         -5.3      68,958   extracted; 0 router markers, 42 min
-   ECO round        +14.9     0         +1.4      69,010   52 hold buffers; 0 markers, 57 min
+   detailed route   +17.4     0         -5.3      68,958   extracted, 0 router markers, 42 min
+   ECO round        +14.9     0         +1.4      69,010   52 hold buffers, 0 markers, 57 min
    ================ ========= ========= ========= ======== ====================================
 
 Slacks are the flow's, setup at the slow corner and hold at the fast one. The run took
@@ -34,8 +34,8 @@ Sign-off
 The command ended ``SIGNOFF FAIL vrt (not signed off): 25 passed; failed: drc, electrical;
 open: clocks``. The run was made from a clone without the lock beside it, so ``lock`` was
 not applicable there. ``make signoff`` stopped after the command and did not start the
-project's checks, which were then run by hand on the same database (below). The recipe now
-runs them whatever the command ends with.
+project's checks, which were then run separately on the same database (below). The recipe now
+runs them whatever the result of the command.
 
 .. table::
 
@@ -47,7 +47,7 @@ runs them whatever the command ends with.
    IR drop                    1.65% (11.6 mV) at 87.8 mW                   1.65% at 87.8 mW
    goals                      die 50,065 um2 (at most 50,065), lane rate   lane rate 0.844
                               0.844
-   drc                        0 markers beyond a stock block's; the        8 ``M8.L.1`` markers
+   drc                        0 markers beyond a stock block's. The        8 ``M8.L.1`` markers
                               pending ``M8.L.1`` row now matches nothing
    electrical slew, SS        3 pins over 320 ps, worst 328.4 ps at        0 pins over, worst
                               ``u_source_sequencer/_5962_/B1``             317.6 ps
@@ -84,21 +84,21 @@ The worst path of each check in the sign-off run (``slack`` items, slack in ps):
    :width: 600
    :alt: routing congestion after global route, run 15
 
-The layout picture and the global route congestion map above are run 15's. The congestion map shows no overflow, with M2
-35.1%, M3 34.9%, M4 21.9%, M5 13.3%, M6 5.5% and M7 0.3% in use.
+The layout picture and the global route congestion map above are run 15's. The congestion map
+shows no overflow, with M2 35.1%, M3 34.9%, M4 21.9%, M5 13.3%, M6 5.5% and M7 0.3% in use.
 
-The strap-end rule of 96c0efb removed the ``M8.L.1`` markers, so that pending row goes. The
-three slew misses are data pins whose nets the ECO round routed again from their guides,
+The strap-end rule of 96c0efb removed the ``M8.L.1`` markers, so that pending row is removed.
+The three slew misses are data pins whose nets the ECO round routed again from their guides,
 with 0.7% of the limit left at the last repair on estimates in run 14. The global route
 repair now keeps 10% of the slew limit in hand (``repair_design -slew_margin 10``).
 
 Project checks
 --------------
 
-``make -k xcheck scan-shift-final check-floorplan check-cells correlation margins`` on run
-15's final database: xcheck, the scan shift through 16 chains of the final netlist, the
-floorplan check (52.5% at the floorplan) and the SLVT check pass. ``correlation`` fails on
-slack, and ``margins`` on global route:
+``make -k xcheck scan-shift-final check-floorplan check-cells correlation margins`` was run on
+run 15's final database. Of these, xcheck, the scan shift through 16 chains of the final
+netlist, the floorplan check (52.5% at the floorplan) and the SLVT check pass. ``correlation``
+fails on slack, and ``margins`` on global route:
 
 .. code-block:: text
 
@@ -118,8 +118,8 @@ Clock pin slew at TT
 --------------------
 
 ``flow/clock_slew.tcl`` reads the stage's database and wires with the TT libraries and
-reports every register clock pin against 60 ps. On run 14's final database and its own
-extraction it gives the sign-off's figure exactly, and fails:
+reports every register clock pin against 60 ps. On run 14's final database and its extraction it
+gives the same figure as sign-off, and fails:
 
 .. code-block:: text
 
@@ -129,19 +129,19 @@ extraction it gives the sign-off's figure exactly, and fails:
 
 Every pin over the limit hangs on a leaf net of the tree whose buffer stands far from its
 registers, not on a net whose registers are spread. The 13 registers of
-``clknet_4_10_0_u_window_loader/write_clk[1]`` lie within 13 by 2 um at y = 101 um, and
-their buffer stands at (105.1, 126.9), in a macro channel 50 um west. Over the whole tree,
-123 of 2,458 clock nets had their driver more than 20 um, and more than half their loads'
-span, from the middle of the loads. The builder places a leaf buffer at the centre of its
-sub-region of the H-tree and then legalises it, and where that centre falls in the macro
-row the buffer lands in a channel. ``flow/cts.tcl`` now moves every buffer whose loads are
-all register or gate clock pins to the middle of those loads, with the dummy loads that the
-builder hangs on it, before the tree is legalised and timed. The first version skipped nets
-with a dummy load, which were most of the offenders; it is fixed in a2739f1.
+``clknet_4_10_0_u_window_loader/write_clk[1]`` lie within 13 by 2 um at y = 101 um, and their
+buffer is placed at (105.1, 126.9), in a macro channel 50 um west. Over the whole tree, 123 of
+2,458 clock nets had their driver more than 20 um, and more than half their loads' span, from
+the middle of the loads. The builder places a leaf buffer at the centre of its sub-region of the
+H-tree and then legalises it, and where that centre falls in the macro row the buffer is placed
+in a channel. ``flow/cts.tcl`` now moves every buffer whose loads are all register or gate clock
+pins to the middle of those loads, with the dummy loads that the builder hangs on it, before the
+tree is legalised and timed. The first version skipped nets with a dummy load, which were most
+of the offending nets. This is fixed in a2739f1.
 
 The check is also run after the tree and global route on their estimated wires, and after
-the detailed route on its extraction (``make clock-slew``). On estimated wires it reads low:
-run 14's tree gave 11.7 ps at worst.
+the detailed route on its extraction (``make clock-slew``). On estimated wires it reads low.
+Run 14's tree gave 11.7 ps at worst.
 
 Port skew
 ---------
@@ -164,7 +164,7 @@ database at the slow corner:
      tap to gate output 189.0, gate to register 88.1 ps; 887 ungated, tap to register 274.0 ps
 
 The trunk from the port to the taps takes half the latency. Driving the trunk from the middle
-of the band would not shorten it, because the clock port is on the west edge: the farthest
+of the band would not shorten it, because the clock port is on the west edge and the farthest
 tap stays about 310 um of wire from the port either way. The tap to gate segment carries the
 builder's balancing buffers, and the ungated registers (7%) are delayed to match the gated
 ones. Neither was changed in this run.
@@ -179,11 +179,10 @@ shift does not dominate, so the chains were not reordered.
 Trial 16
 --------
 
-Trial 16 ran placement, tree, global route and detailed route from run 15's scan database with the stage
-scripts of a2739f1 (the run's checkout differed from it only in the testbench and one
-sentence of the interface document). Placement in two stages gave run
-15's placement exactly (the same slack, cells and endpoints). The tree stage moved 1,481
-leaf buffers.
+Trial 16 ran placement, tree, global route and detailed route from run 15's scan database with
+the stage scripts of a2739f1 (the run's checkout differed from it only in the testbench and one
+sentence of the interface document). Placement in two stages reproduced run 15's placement (the
+same slack, cells and endpoints). The tree stage moved 1,481 leaf buffers.
 
 .. table::
 
@@ -206,22 +205,21 @@ leaf buffers.
    clock pin slew at TT, detailed route 32 pins, 98.1 ps      0 pins, 39.1 ps
    ==================================== ===================== =====================
 
-Run 15's detailed route figure is ``flow/clock_slew.tcl`` on its database and extraction;
-on its final database the same check gives 39 pins and 100.5 ps, the sign-off's figure. The
-global route lost 13 ps more setup and 7.5 ps more hold before its repair than in run 15,
-and its repair added 72 more hold buffers. After the detailed route every register clock
-pin is within the limit at TT, the worst at 39.1 ps
-(``u_lookup_crossbar/entry_tag[102]``). The detailed route then lost 21.7 ps of setup and
-24.2 ps of hold against the global route, where run 15 lost 2.6 and 10.9 ps. Its hold misses
-are left to the ECO round, which trial 16 did not run.
+Run 15's detailed route figure is ``flow/clock_slew.tcl`` on its database and extraction. On its
+final database the same check gives 39 pins and 100.5 ps, as sign-off does. The global route
+lost 13 ps more setup and 7.5 ps more hold before its repair than in run 15, and its repair
+added 72 more hold buffers. After the detailed route every register clock pin is within the
+limit at TT, the worst at 39.1 ps (``u_lookup_crossbar/entry_tag[102]``). The detailed route
+then lost 21.7 ps of setup and 24.2 ps of hold against the global route, where run 15 lost 2.6
+and 10.9 ps. Its hold misses are left to the ECO round, which trial 16 did not run.
 
 Both larger losses are those of a few endpoints, not of the block. Over every ``clk``
 endpoint the detailed route took 1.8 ps of setup on average (run 15: 1.1 ps), and over the
 1,000 worst 16.9 ps (run 15: 15.3 ps), from the endpoint files of the two stages. The setup
-figure is one endpoint, ``u_lookup_crossbar/delay_select[1]``, which went from +24.6 to
-+2.8 ps; the next is at +16.7 ps. The hold misses at FF, read from trial 16's database and
-extraction, are the window loader's ``g_write[0].data`` registers, captured 81 ps after
-their launch from ``beat_skid`` on a two-cell path:
+figure is one endpoint, ``u_lookup_crossbar/delay_select[1]``, which went from +24.6 to +2.8 ps.
+The next is at +16.7 ps. The hold misses at FF, read from trial 16's database and extraction,
+are the window loader's ``g_write[0].data`` registers, captured 81 ps after their launch from
+``beat_skid`` on a two-cell path:
 
 .. code-block:: text
 
@@ -235,7 +233,7 @@ next full run takes the scripts as they are.
 Not checked
 -----------
 
-Trial 16 stopped after the detailed route: its ECO round, finish stage and sign-off were not
+Trial 16 stopped after the detailed route. Its ECO round, finish stage and sign-off were not
 run, so the port skew after the six-round step and the slew at SS with the 10% margin are not
 measured. The estimate's slack
 optimism (mean +16.3 ps) is not explained yet. The ECO round does not repair slew.
