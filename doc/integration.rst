@@ -90,7 +90,7 @@ the two pin shapes join by abutment. The engine must keep its other M5 shapes at
 spacing from the block's pins across the edge. The block's abstract obstructs every layer over
 its whole area, so the top routes nothing over it.
 
-The supply straps cross the same edge. The block was signed off with feeds at both ends of
+The supply straps cross the same edge. The block's static drop was checked with feeds at both ends of
 every M9 strap, so the engine (or the top's grid above it) must carry ``VDD`` and ``VSS`` to the
 north ends of the block's M9 straps at the x positions of the supply pins table.
 
@@ -368,7 +368,7 @@ What the views leave out or estimate
                                        (``hrdata[27]``, ``[29]`` and ``[31]``)
    paths inside the block              a model has only the arcs at its ports. The crossings
                                        between ``clk`` and ``hclk`` and every register to
-                                       register path were signed off in the block.
+                                       register path were timed in the block's sign-off run.
    port delays, loads, derates         ``write_timing_model`` leaves them out, so the top applies
                                        its own derates and loads
    reasons of the exceptions           ``write_sdc`` drops comments. The reasons are those of

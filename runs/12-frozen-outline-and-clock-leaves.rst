@@ -216,7 +216,7 @@ and 10.9 ps. Its hold misses are left to the ECO round, which trial 16 did not r
 Both larger losses are those of a few endpoints, not of the block. Over every ``clk``
 endpoint the detailed route took 1.8 ps of setup on average (run 15: 1.1 ps), and over the
 1,000 worst 16.9 ps (run 15: 15.3 ps), from the endpoint files of the two stages. The setup
-figure is one endpoint, ``u_lookup_crossbar/delay_select[1]``, which went from +24.6 to +2.8 ps.
+figure is one endpoint, ``u_lookup_crossbar/delay_select[1]``, which went from +24.6 to +2.75 ps.
 The next is at +16.7 ps. The hold misses at FF, read from trial 16's database and extraction,
 are the window loader's ``g_write[0].data`` registers, captured 81 ps after their launch from
 ``beat_skid`` on a two-cell path:
