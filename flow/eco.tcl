@@ -2,7 +2,6 @@ source flow/corners.tcl
 
 load_corners $::env(BUILD)/5_2_droute.odb
 set block [ord::get_db_block]
-read_flow_constraints
 source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
 # wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
@@ -28,6 +27,13 @@ define_process_corner -ext_model_index 0 X
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/5_2_droute.spef
 }
+
+# constraints
+# the port budgets count from the register clock pin nearest the mean arrival,
+# which is chosen when the constraints are read, so they are read on the
+# extracted wires; read before any wire, the pin was 24 ps early on the
+# estimated wires of run 18's global route database
+read_flow_constraints
 report_stage eco_before_repair
 
 set eco_setup_margin 0

@@ -2,7 +2,6 @@ source flow/corners.tcl
 
 load_corners $::env(BUILD)/$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
-read_flow_constraints
 source $platform_dir/setRC.tcl
 
 # fill
@@ -33,6 +32,7 @@ write_spef $::env(BUILD)/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/final.spef
 }
+read_flow_constraints
 report_stage finish
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
