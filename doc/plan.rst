@@ -830,9 +830,9 @@ Stage margins
 
 Each stage repairs setup to a margin that covers the slack the next stage takes away, so
 that the next stage starts without a violation. ``make margins`` compares the endpoint slacks
-that each stage writes at its end with those that the next stage writes before its repair, in
-func mode at the slow corner. Both are timed under the flow's constraints, which differ from
-func only on the scan enable's paths. A stage's loss on an endpoint is its slack there less the
+that each stage writes at its end, in func mode at the slow corner, with those that the next
+stage writes before its repair under the flow's constraints, which differ from func only on the
+scan enable's paths. A stage's loss on an endpoint is its slack there less the
 next stage's, taken on the 1,000 worst ``clk`` endpoints of the next stage. The margin must
 be at least the loss on 95% of them. The next stage after global route is the detailed route
 with extracted wires, before the ECO round.
@@ -847,7 +847,7 @@ with extracted wires, before the ECO round.
                        derates take on some 490 ps of clock latency, and skew adds to
                        that. Run 15 lost 99.9 ps at 95%. Its largest loss was at a gate
                        enable (311.8 ps), whose gate is clocked earlier than its
-                       registers, which placement now models (below).
+                       registers (below).
    clock tree   50 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 14, built with 20 ps,
                        lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most).
@@ -862,11 +862,11 @@ The placement and tree margins were raised after run 14 and tried on its scan ne
 global route (run 14a), and then held in the full run 15.
 
 Once the tree is built, a clock gate's clock pin is reached before its registers' by the
-gate's delay and the branch below it. In run 15's tree at the slow corner the median lead
-was 121 ps over the 269 register gates (72 ps to 266 ps) and 151 ps over the 24 macro gates.
-Global placement and placement therefore give each gate's clock pin an ideal latency of -120 ps,
-or -150 ps where the gate drives a macro, and its output a latency of 0, so that the enables are
-repaired against the early clock while the registers keep the ideal one.
+gate's delay and the branch below it (a median of 121 ps over the 269 register gates of run
+15's tree at the slow corner). Run 18 gave each gate's clock pin that lead as an ideal latency
+at placement, so that the enables were repaired against the early clock. Its tree came out
+27 ps longer on the mean and its ECO round ended with a hold miss, so the flow keeps ideal
+clocks at placement (``runs/14-port-reference-and-release.rst``).
 
 ECO round
 ~~~~~~~~~

@@ -3,7 +3,6 @@ source flow/load.tcl
 load_stage $::env(BUILD)/3_1_scan.odb
 set block [ord::get_db_block]
 read_sdc $::env(SYNTH_SDC)
-set_gate_clock_lead
 source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
 # wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's

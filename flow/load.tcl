@@ -42,27 +42,6 @@ proc set_flow_test_constraints {} {
   unset_path_exceptions -hold -from [get_ports rst_n]
 }
 
-# a clock gate's clock pin is reached earlier than its registers once the tree
-# is built, by the gate's delay and the branch below it (median 121 ps over the
-# register gates and 151 ps over the macro gates in run 15's tree, slow
-# corner), so placement times the enables against that early clock; the
-# registers below keep the ideal clock
-proc set_gate_clock_lead {} {
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-  foreach gate $gates {
-    set name [get_full_name $gate]
-    set lead 120
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]]] {
-      if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-        set lead 150
-      }
-    }
-    set_clock_latency -$lead [get_pins $name/CLK]
-    set_clock_latency 0 [get_pins $name/GCLK]
-  }
-  puts "gate clock lead set on [llength $gates] clock gates"
-}
-
 proc macro_instances {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 # constraints and estimates
 # the database keeps none of these, so they are set as in flow/gplace.tcl
 read_sdc $::env(SYNTH_SDC)
-set_gate_clock_lead
 source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
 # wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
