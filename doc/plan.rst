@@ -851,11 +851,12 @@ with extracted wires, before the ECO round.
    clock tree   50 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 14, built with 20 ps,
                        lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most).
-   global route 35 ps  detailed routing and extraction differ from the estimate. Run 15,
-                       built with 25 ps, lost 30.3 ps at 95% (93.8 ps at most). The
-                       estimate's slack is 16 ps better than extraction's on average
-                       (``make correlation``), which is most of the loss, and the values
-                       refitted to run 14 still leave 17 ps there.
+   global route 25 ps  detailed routing and extraction differ from the estimate. Run 15
+                       lost 30.3 ps at 95% (93.8 ps at most), so this margin covers 89.8%
+                       of the endpoints and is still short. The estimate's slack is 16 ps
+                       better than extraction's on average (``make correlation``), which
+                       is most of the loss. Run 18 repaired to 35 ps and its global route
+                       ended at +4.8 ps, since repair could not reach the margin there.
    ============ ====== =================================================================
 
 The placement and tree margins were raised after run 14 and tried on its scan netlist to the
