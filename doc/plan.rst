@@ -845,18 +845,20 @@ with extracted wires, before the ECO round.
    placement    100 ps the tree replaces ideal clocks. Run 14, built with 30 ps, lost
                        51 ps on the median endpoint, about what the 5% late and early
                        derates take on some 490 ps of clock latency, and skew adds to
-                       that. Run 15 lost 99.9 ps at 95%. Its largest loss was at a gate
-                       enable (311.8 ps), whose gate is clocked earlier than its
-                       registers (below).
+                       that. A gate enable loses more, because its gate is clocked
+                       earlier than its registers (below). Run 15 lost 99.9 ps at 95%,
+                       and run 17 lost 111.7 ps (267.9 ps at most), which is short.
    clock tree   50 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 14, built with 20 ps,
-                       lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most).
+                       lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most). Run
+                       17, the first with the values refitted to run 14, lost 59.0 ps,
+                       which is short.
    global route 25 ps  detailed routing and extraction differ from the estimate. Run 15
-                       lost 30.3 ps at 95% (93.8 ps at most), so this margin covers 89.8%
-                       of the endpoints and is still short. The estimate's slack is 16 ps
-                       better than extraction's on average (``make correlation``), which
-                       is most of the loss. Run 18 repaired to 35 ps and its global route
-                       ended at +4.8 ps, since repair could not reach the margin there.
+                       lost 30.3 ps at 95% and run 17 36.3 ps (64.6 ps at most), which is
+                       short. The estimate's slack is 12.7 ps better than extraction's on
+                       average in run 17 (``make correlation``). Run 18 repaired to 35 ps
+                       and its global route ended at +4.8 ps, because repair could not
+                       reach the margin there.
    ============ ====== =================================================================
 
 The placement and tree margins were raised after run 14 and tried on its scan netlist to the
@@ -884,3 +886,9 @@ route stage did. Rerouting only the changed nets and keeping all other wires was
 run 13's database. The router stopped once at a pin without an access point beside a new cell
 (DRT-1231). With that net rerouted too, it stayed at about 600 markers for 28 passes, with
 shorts against kept wires that it would not move.
+
+The port budgets count from the register clock pin nearest the mean clock arrival, which is
+picked when the constraints are read. The ECO round and finish therefore read them after the
+extracted wires. Read before any wire, the pick was 24 ps ahead of the mean on run 18's global
+route, which made input paths look 24 ps better than they were. The tree, global route and
+detailed route stages still read the constraints before their wires.

@@ -38,6 +38,16 @@ decided something is named in the last column.
    16    a2739f1    clock tree     +13.3     0          +7.9     --         --    10,301     ``12-frozen-outline-and-clock-leaves.rst``
    16    a2739f1    global route   +24.4     0          +6.8     0          --    10,352     ``12-frozen-outline-and-clock-leaves.rst``
    16    a2739f1    detailed route +2.7      0          -17.4    0          0     10,352     ``12-frozen-outline-and-clock-leaves.rst``
+   17    072f3aa+   clock tree     +47.1     0          +7.9     --         --    10,327     ``14-port-reference-and-release.rst``
+   17    072f3aa+   global route   +22.2     0          -2.0     0          --    10,371     ``14-port-reference-and-release.rst``
+   17    072f3aa+   detailed route +13.3     0          -4.2     0          0     10,371     ``14-port-reference-and-release.rst``
+   17    072f3aa+   ECO round      +17.6     0          +3.5     0          0     10,375     ``14-port-reference-and-release.rst``
+   17    072f3aa+   sign-off       +17.6     0          +3.5     0          0     10,375     ``14-port-reference-and-release.rst``
+   18    60525ab+   clock tree     +8.9      0          +7.9     --         --    10,379     ``14-port-reference-and-release.rst``
+   18    60525ab+   global route   +4.8      0          +1.2     0          --    10,443     ``14-port-reference-and-release.rst``
+   18    60525ab+   detailed route -21.9     -22.0      -8.2     0          0     10,443     ``14-port-reference-and-release.rst``
+   18    60525ab+   ECO round      +1.5      0          -0.5     0          0     10,453     ``14-port-reference-and-release.rst``
+   18    60525ab+   sign-off       +1.5      0          -0.5     0          0     10,453     ``14-port-reference-and-release.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -54,7 +64,10 @@ commit.
 The split of run 14's estimated slack against extraction, and the refit that followed, are in
 ``13-estimate-against-extraction.rst``. Run 15 ran the whole flow with the outline frozen at RTL freeze, and trial 16 ran placement,
 tree, global route and detailed route from run 15's scan database with the leaf buffer and port skew changes
-of a2739f1.
+of a2739f1. Runs 17 and 18 ran the whole flow from the stage scripts of 072f3aa and
+60525ab, with the ECO round and finish of e7503fe in both, which were pulled in during their
+detailed route. The sign-off rows of runs 17 and 18 give the extracted slack of the sign-off
+command and the DRC markers beyond a stock block's.
 
 Correlation and margins
 -----------------------
@@ -74,4 +87,5 @@ margin. Run 13 had no layer fit.
    13    92.8%        +34.7% (M2) 113 against 30     53 against 20      6.5 against 25
    14    83.3%        +2.5%       100.1 against 30   45.6 against 20    48.0 against 25
    15    82.3%        +2.0% (M6)  99.9 against 100   28.0 against 50    30.3 against 25
+   17    92.9%        +4.2% (M7)  111.7 against 100  59.0 against 50    36.3 against 25
    ===== ============ =========== ================== ================== ==================
