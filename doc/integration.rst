@@ -133,28 +133,28 @@ Output timing
 
 The timing models give the clock-to-output of every output from the ``clk`` or ``hclk`` pin of
 the block, the block's clock tree included, at the smallest load of their tables. The figures
-below come from the models of run 15, as ``make views`` prints them in
+below come from the models of run 17, as ``make views`` prints them in
 ``build/vrt/views/views_check.log``.
 
-.. table:: Clock-to-output of run 15
+.. table:: Clock-to-output of run 17
    :name: integration-clock-to-output
 
    ============== ===== ==== ================= =================
    output         clock pins SS, 0.63 V, 100 C FF, 0.77 V, 0 C
    ============== ===== ==== ================= =================
-   ``vin_ready``  clk   1    782.3 ps          505.7 ps
-   ``desc_ready`` clk   1    768.7 ps          498.2 ps
-   ``vout_valid`` clk   1    772.5 ps          503.9 ps
-   ``vout_data``  clk   80   536.2 to 603.1 ps 326.8 to 357.1 ps
-   ``scan_out``   clk   16   609.8 to 799.6 ps 372.7 to 483.1 ps
-   ``hrdata``     hclk  29   310.5 to 394.9 ps 177.1 to 224.9 ps
-   ``hreadyout``  hclk  1    282.5 ps          162.6 ps
-   ``hresp``      hclk  1    299.4 ps          166.4 ps
+   ``vin_ready``  clk   1    732.0 ps          469.3 ps
+   ``desc_ready`` clk   1    728.6 ps          470.9 ps
+   ``vout_valid`` clk   1    730.4 ps          477.7 ps
+   ``vout_data``  clk   80   555.1 to 643.5 ps 332.1 to 373.2 ps
+   ``scan_out``   clk   16   567.0 to 832.1 ps 339.4 to 510.8 ps
+   ``hrdata``     hclk  29   298.7 to 399.7 ps 168.4 to 225.6 ps
+   ``hreadyout``  hclk  1    267.9 ps          149.8 ps
+   ``hresp``      hclk  1    285.5 ps          158.4 ps
    ============== ===== ==== ================= =================
 
-The figures include the insertion delay of the block's clock tree, about 510 ps of ``clk`` at
+The figures include the insertion delay of the block's clock tree, a mean of 476 ps of ``clk`` at
 the slow corner (*Vector retimer*, Clock tree). The top's tree matches that delay at the
-engine's port registers, so the engine sees ``vin_ready`` about 300 ps after its clock edge,
+engine's port registers, so the engine sees ``vin_ready`` about 256 ps after its clock edge,
 against the 459 ps that the output budget leaves. ``hrdata`` has 29 pins with an arc, since bits
 27, 29 and 31 are constant. Hold at the top is checked with the fast figures.
 
@@ -182,28 +182,27 @@ below.
    ============================ ==========================================================
    figure                       value
    ============================ ==========================================================
-   power at the workload rate   87.8 mW at the typical corner, the macros at 2 mW each
-                                added to their Liberty power (run 15)
-   static drop                  1.65% of VDD (11.6 mV at 0.7 V), from the feed points
-                                above (run 15)
+   power at the workload rate   87.6 mW at the typical corner, the macros at 2 mW each
+                                added to their Liberty power (run 17)
+   static drop                  1.87% of VDD (13.1 mV at 0.7 V), from the feed points
+                                above (run 17)
    limit of the block           3% of VDD
-   share of the block's limit   55%, so 1.35% of VDD is left for the top's grid from the
+   share of the block's limit   62%, so 1.13% of VDD is left for the top's grid from the
                                 bumps to the block edge if the chip's limit is 3%
    ============================ ==========================================================
 
 The drop of the top's grid to the block edge adds to the block's drop, because the two are in
 series. The top must therefore keep its share of the chip's drop budget and give the block at
-least its measured figure. The figures are those of run 15 and must be replaced by those of the
-run that is handed off.
+least its measured figure. The figures are those of run 17, the run that is handed off.
 
 Scan
 ----
 
 Every flop is a scan flop except the two flops of each reset synchroniser. The flops are on
 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by one flop at most.
-Run 15 has 13,034 scan flops.
+Run 17 has 13,034 scan flops.
 
-.. table:: Scan chains of run 15
+.. table:: Scan chains of run 17
    :name: integration-chains
 
    ========== ======= ======== ============== =====================================
