@@ -267,6 +267,41 @@ if {[llength $leading] > 0 || [llength $trailing] > 0} {
     error "scan_stitch: [expr {[llength $leading] + [llength $trailing]}] flops left out of the chains"
 }
 
+# The lockup latch at a change of domain loads the flop before it, so that flop must not be a
+# synchroniser's first stage either (run 17). Such a flop trades places with the nearest
+# earlier flop of its domain that can lead into the latch.
+set moved 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+        set flop [lindex $chain $position]
+        set domain [dict get $domain_of $flop]
+        if {[dict get $domain_of [lindex $chain [expr {$position + 1}]]] eq $domain
+            || ![crosses_domains $flop $domain]} {
+            continue
+        }
+        set found 0
+        for {set other [expr {$position - 1}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $chain $other]
+            if {[dict get $domain_of $candidate] ne $domain} {
+                break
+            }
+            if {![crosses_domains $candidate $domain]} {
+                lset chain $other $flop
+                lset chain $position $candidate
+                set found 1
+                incr moved
+                break
+            }
+        }
+        if {!$found} {
+            error "scan_stitch: no $domain flop can lead into the lockup latch of chain $index"
+        }
+    }
+    lset chains $index $chain
+}
+puts "scan_stitch: $moved synchroniser stages moved away from lockup latches"
+
 # stitch
 set tie [$block findInst scan_input_tie]
 set tie_net [$block findNet scan_input_low]

@@ -123,6 +123,18 @@ lockup latch of chain 0's change from ``hclk`` to ``clk``, and the latch's data 
 ordinary load. ``flow/scan_stitch.tcl`` keeps a first stage off the end of a chain but not
 off a change of domain, so the order found by placement decides it. Runs 15 and 18 passed.
 
+After v1.0 the stitch also keeps a first stage away from the flop position before a lockup
+latch, trading it with the nearest earlier flop of its domain. Global placement of 3c370f5
+with that script, on run 17's scan database, gave the same placement and moved one flop:
+
+.. code-block:: text
+
+   scan_stitch: 1 synchroniser stages moved away from lockup latches
+   latch D net u_config/status_acknowledge_synchroniser/_0_ driver u_config/status_acknowledge_synchroniser/q$_SDFF_PP0_
+
+The latch now takes the second stage, and the scan shift passes on all 16 chains of that
+netlist. The tree, routing and the crossing check have not run on it.
+
 The one slew miss is a scan net into a window bank's port register, which the ECO round
 routed again after the last repair on estimates at global route. The ECO round does not
 repair slew.
