@@ -606,7 +606,9 @@ Test
 
 All flops except the two of each reset synchroniser are scan flops, on 16 chains balanced to
 within one flop. The chains are stitched in placement order after global placement. Chains are
-ordered by clock domain with a lockup latch (``DLLx1``) at each change of domain. Each register
+ordered by clock domain with a lockup latch (``DLLx1``) at each change of domain. A
+synchroniser's first stage must drive its second stage alone, so it never ends a chain and
+never feeds a lockup latch. Each register
 group with an enable is clocked through ``vrt_clock_gate``, an ``ICGx1`` whose test enable is
 ``scan_en``, so that all flops shift (design review R5). The ``func`` mode holds ``scan_en`` and
 ``scan_mode`` at 0. The ``shift`` mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so
