@@ -177,7 +177,9 @@ gate lead procedure in ``flow/load.tcl``. Its ``make signoff`` ran in a clean ch
 run 17's stage results in the build folder. Each stage checked the content of its inputs
 and reran where it changed: the floorplan stages, whose databases came out identical so
 that placement, the tree and routing were not rerun, then the ECO round, finish, views, the
-sign-off command and the project's checks.
+sign-off command and the project's checks. The ECO round repeated run 17's figures (+17.6 ps
+setup, +3.5 ps hold, 53 hold buffers, 69,490 cells), and its database and the final netlist
+are byte-identical to run 17's (same MD5), so run 17's figures stand for the release commit.
 
 Not checked
 -----------
