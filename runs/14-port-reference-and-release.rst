@@ -180,6 +180,9 @@ that placement, the tree and routing were not rerun, then the ECO round, finish,
 sign-off command and the project's checks. The ECO round repeated run 17's figures (+17.6 ps
 setup, +3.5 ps hold, 53 hold buffers, 69,490 cells), and its database and the final netlist
 are byte-identical to run 17's (same MD5), so run 17's figures stand for the release commit.
+The sign-off command ended ``SIGNOFF OPEN vrt (not signed off): 27 passed; open: crossings,
+electrical``, with the same slack, clock, drop and electrical figures as run 17, the two
+misses matched by their pending rows.
 
 Not checked
 -----------

@@ -48,6 +48,7 @@ decided something is named in the last column.
    18    60525ab+   detailed route -21.9     -22.0      -8.2     0          0     10,443     ``14-port-reference-and-release.rst``
    18    60525ab+   ECO round      +1.5      0          -0.5     0          0     10,453     ``14-port-reference-and-release.rst``
    18    60525ab+   sign-off       +1.5      0          -0.5     0          0     10,453     ``14-port-reference-and-release.rst``
+   v1.0  3c370f5    sign-off       +17.6     0          +3.5     0          0     10,375     ``14-port-reference-and-release.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -67,7 +68,9 @@ tree, global route and detailed route from run 15's scan database with the leaf 
 of a2739f1. Runs 17 and 18 ran the whole flow from the stage scripts of 072f3aa and
 60525ab, with the ECO round and finish of e7503fe in both, which were pulled in during their
 detailed route. The sign-off rows of runs 17 and 18 give the extracted slack of the sign-off
-command and the DRC markers beyond a stock block's.
+command and the DRC markers beyond a stock block's. The ``v1.0`` row is the release run of
+3c370f5, which reused run 17's stages through the detailed route and reran the ECO round,
+finish, views and sign-off.
 
 Correlation and margins
 -----------------------
