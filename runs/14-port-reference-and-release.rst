@@ -184,9 +184,16 @@ The sign-off command ended ``SIGNOFF OPEN vrt (not signed off): 27 passed; open:
 electrical``, with the same slack, clock, drop and electrical figures as run 17, the two
 misses matched by their pending rows.
 
+The project's checks after it passed except three. ``make correlation`` and ``make margins``
+gave run 17's figures (above). ``make clock-slew`` failed on the tree's and global route's
+estimates, each with one register clock pin over 60 ps at TT
+(``u_window_loader/desc_sampled``, 92.6 and 61.4 ps), and passed on the detailed route's
+extraction (worst 45.8 ps). xcheck, the scan shift on the placed and final netlists, the
+floorplan and cell checks, and every bad case passed or failed as they must.
+
 Not checked
 -----------
 
 Run 18's project checks were not run, because its ``make signoff`` was stopped with run
-17's. Its sign-off command finished. Run 17's clock pin slew at TT on the tree and global
-route estimates comes from the release run's checks only.
+17's. Its sign-off command finished. The cause of the one high pin on the tree's and global
+route's estimates was not looked into.
