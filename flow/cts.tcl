@@ -217,8 +217,11 @@ puts "cts: $moved_leaves leaf buffers moved to the middle of their loads"
 detailed_placement
 
 # timing after the tree
-# the constraints are read again with the tree built, so that the port budgets
-# count from the mean clock arrival at the registers
+# the constraints are read again with the tree built and its wires estimated,
+# so that the port budgets count from the register nearest the mean clock
+# arrival. That register is picked when the constraints are read, and picked
+# before any wire it was 24 ps early on run 18's global route (runs/14).
+estimate_parasitics -placement
 read_flow_constraints
 source flow/port_skew.tcl
 estimate_parasitics -placement

@@ -41,6 +41,8 @@ write_spef $::env(BUILD)/5_2_droute.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/5_2_droute.spef
 }
+# read again on the extracted wires (flow/cts.tcl)
+read_flow_constraints
 report_stage droute
 
 source flow/endpoints.tcl

@@ -38,9 +38,11 @@ report_stage eco_before_repair
 
 set eco_setup_margin 0
 set eco_hold_margin 5
+set eco_slew_margin 10
 set setup_met [expr { [sta::worst_slack -max -corner slow] >= $eco_setup_margin }]
 set hold_met [expr { [sta::worst_slack -min -corner fast] >= $eco_hold_margin }]
-if { $setup_met && $hold_met } {
+set slew_met [expr { [sta::max_slew_violation_count] == 0 }]
+if { $setup_met && $hold_met && $slew_met } {
   puts "eco: timing met on the routed database, nothing to repair"
 } else {
   # cells and nets before the round
@@ -50,10 +52,16 @@ if { $setup_met && $hold_met } {
   }
 
   # repair on extracted wires
+  # the detailed route can leave a long net over the slew limit where the
+  # estimate kept it within (a 104 um scan hop at 331.9 ps against 320 ps on
+  # run 17's extraction), so slew is repaired first, with the global route
+  # stage's 10% in hand
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+
   # buffering needs a tree of global routes for each net, which the routed
   # database no longer matches (RSZ-0074 on run 13), so setup is repaired by
   # sizing, threshold swaps and pin swaps alone
-  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -2,6 +2,7 @@ source flow/corners.tcl
 
 load_corners $::env(BUILD)/4_cts.odb
 set block [ord::get_db_block]
+# read ahead of the router too, which finds the clock nets through them
 read_flow_constraints
 source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
@@ -24,6 +25,11 @@ global_route \
   -congestion_report_file $::env(BUILD)/5_1_groute_congestion.rpt \
   -verbose
 
+# the constraints are read again on the routed estimate, so that the port
+# budgets count from the register nearest the mean arrival on these wires
+# (flow/cts.tcl)
+estimate_parasitics -global_routing
+read_flow_constraints
 estimate_parasitics -global_routing
 report_stage groute_before_repair
 source flow/endpoints.tcl
