@@ -878,9 +878,12 @@ ECO round
 
 The last violations are repaired on the routed database by ``flow/eco.tcl``, in the stage
 ``5_3_eco``. It times the routed block on the parasitics that the detailed route stage
-extracted, repairs setup by sizing, threshold swaps and pin swaps (buffering needs a tree of
-global routes for each net, which the routed database no longer matches), and repairs hold
-with delay buffers, hold in shift on ``rst_n`` included. Every cell that the repair left
+extracted. It first repairs slew with 10% in hand, as the global route stage does, because
+the detailed route can take a long net past the limit that the estimate kept it within (a
+104 um scan hop at 331.9 ps against 320 ps on run 17's extraction). It then repairs setup
+by sizing, threshold swaps and pin swaps (buffering for setup needs a tree of global routes
+for each net, which the routed database no longer matches), and hold with delay buffers,
+hold in shift on ``rst_n`` included. Every cell that the repair left
 alone is locked while the new and resized cells are legalised, so that the rest of the block
 keeps the placement that was timed. The global router routes the nets whose pins changed or
 moved, and the detailed router then routes every net again from its guides, as the detailed
@@ -890,7 +893,12 @@ run 13's database. The router stopped once at a pin without an access point besi
 shorts against kept wires that it would not move.
 
 The port budgets count from the register clock pin nearest the mean clock arrival, which is
-picked when the constraints are read. The ECO round and finish therefore read them after the
-extracted wires. Read before any wire, the pick was 24 ps ahead of the mean on run 18's global
-route, which made input paths look 24 ps better than they were. The tree, global route and
-detailed route stages still read the constraints before their wires.
+picked when the constraints are read. Every stage from the tree on therefore reads them on
+its own wires: the tree and global route stages after their estimate, the detailed route
+stage, the ECO round and finish after extraction. Read before any wire, the pick was 24 ps
+ahead of the mean on run 18's global route, which made input paths look 24 ps better than
+they were. The global route and detailed route stages also read the constraints before
+routing, because the global router finds the clock nets through them (with none read, it
+found no clock net on run 17's tree database). On run 17's global route database, reading
+twice gave the same port paths as reading once on the estimate, so the second read replaces
+the first one's port delays, reference pin included.
