@@ -844,18 +844,18 @@ with extracted wires, before the ECO round.
    ============ ====== =================================================================
    stage        margin reason
    ============ ====== =================================================================
-   placement    100 ps the tree replaces ideal clocks. Run 14, built with 30 ps, lost
+   placement    120 ps the tree replaces ideal clocks. Run 14, built with 30 ps, lost
                        51 ps on the median endpoint, about what the 5% late and early
                        derates take on some 490 ps of clock latency, and skew adds to
                        that. A gate enable loses more, because its gate is clocked
                        earlier than its registers (below). Run 15 lost 99.9 ps at 95%,
                        and run 17 lost 111.7 ps (267.9 ps at most), which is short.
-   clock tree   50 ps  the global route replaces the placement's Steiner estimate with
+   clock tree   65 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 14, built with 20 ps,
                        lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most). Run
                        17, the first with the values refitted to run 14, lost 59.0 ps,
                        which is short.
-   global route 25 ps  detailed routing and extraction differ from the estimate. Run 15
+   global route 40 ps  detailed routing and extraction differ from the estimate. Run 15
                        lost 30.3 ps at 95% and run 17 36.3 ps (64.6 ps at most), which is
                        short. The estimate's slack is 12.7 ps better than extraction's on
                        average in run 17 (``make correlation``). Run 18 repaired to 35 ps

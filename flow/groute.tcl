@@ -36,7 +36,7 @@ source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/5_1_groute_before_repair_endpoints.txt 0 flow
 
 # repair at global route
-set groute_setup_margin 25
+set groute_setup_margin 40
 set groute_hold_margin 10
 # run 15 ended with 3 pins up to 8 ps over the 320 ps slew limit at SS after
 # routing, so the last repair on estimates keeps 10% in hand

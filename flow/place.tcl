@@ -19,7 +19,7 @@ repair_design
 
 # setup repair to the stage margin of doc/plan.rst, Stage margins
 set_flow_test_constraints
-set place_setup_margin 100
+set place_setup_margin 120
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # legal placement
