@@ -55,9 +55,53 @@ proc move_up {iterm} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
   }
+  dict set ::port_skew_parents [$parent getName] 1
   return 1
 }
 
+# a tree net that takes a moved register is estimated with the signal wire
+# values, because the estimate keeps the clock values for nets that drive no
+# register. Its buffer stays where the tree builder put it, up to 80 um from
+# its loads, and on run 17 that gave the moved register 92.6 ps of clock slew
+# at TT on the estimate against 45.8 ps once routed (runs/15). The buffer
+# moves to the middle of its loads, as the leaf buffers do in flow/cts.tcl, and
+# its input is connected again so that the estimate takes the new input wire.
+proc move_to_loads {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net == "NULL" } {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] || [string match clock_* [$buffer getName]] } {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { $iterm == $driver } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set master [$buffer getMaster]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2 }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+  set input_net [$input getNet]
+  $input disconnect
+  $input connect $input_net
+  return 1
+}
+
+set port_skew_parents {}
 foreach clock {clk hclk} {
   set registers [port_registers $clock]
   for {set round 0} {$round <= $port_skew_rounds} {incr round} {
@@ -95,7 +139,12 @@ foreach clock {clk hclk} {
         incr moved [move_up [$gate findITerm CLK]]
       }
     }
-    puts "port skew: $clock round $round, [llength $late] port registers late by more than [expr { $port_skew_limit * 1e12 }] ps, $moved clock pins moved"
+    set moved_buffers 0
+    foreach name [dict keys $::port_skew_parents] {
+      incr moved_buffers [move_to_loads $name]
+    }
+    set ::port_skew_parents {}
+    puts "port skew: $clock round $round, [llength $late] port registers late by more than [expr { $port_skew_limit * 1e12 }] ps, $moved clock pins moved, $moved_buffers buffers moved to their loads"
     if { $moved == 0 } {
       break
     }
