@@ -704,16 +704,19 @@ leaf nets exceeded the clock pin slew limit of 60 ps at TT. Each buffer whose lo
 register or gate clock pins is therefore moved to the middle of its loads, together with the
 dummy loads that the builder hung on it for balance, before the tree is legalised and timed.
 ``make clock-slew`` checks the register clock pins against 60 ps at TT on the wires of the
-tree, global route and detailed route stages. The estimates of the first two read low, so
-the detailed route's extraction is the one that counts.
+tree, global route and detailed route stages.
 
 The port budgets count from the mean arrival. After the tree, ``flow/port_skew.tcl`` moves
 any port register that is clocked more than 20 ps after the mean one buffer up its branch,
 and moves a clock gate instead where all of its loads are such registers. One move gains 20 to
 35 ps, and a register behind the delay buffers of an ungated branch needs more than three moves.
-The step therefore runs up to six rounds and measures the arrivals after the last one. The
-constraints are then read again with the tree built, and timing and hold are repaired at
-both corners.
+The step therefore runs up to six rounds and measures the arrivals after the last one. A
+moved register can sit far from the buffer that now drives it, and the estimate gives that
+net the signal wire values (Wire estimates). On run 17's tree a register hung 80 um from
+its new buffer read 92.6 ps of clock slew at TT on the estimate and 45.8 ps once routed.
+Each buffer that takes a moved register is therefore moved to the middle of its loads. The
+constraints are read again ahead of the step, once the tree's wires are estimated, and
+timing and hold are repaired at both corners after it.
 
 In run 14 the mean arrival at the slow corner was split into 244 ps from the port to the
 taps, then 189 ps from the tap to the gate output and 88 ps from the gate to the register
@@ -803,6 +806,19 @@ are given per micron of wire.
    signal  40.7             0.149             placement, before layers are assigned
    clock   41.9             0.138             placement, before layers are assigned
    ======= ================ ================= ===============================================
+
+From the tree on, the placement estimate gives clock wires the mean of the M5 and M6 values
+(18.6 ohm and 0.162 fF), the layers that the trunk and branches are routed on. It takes the
+clock values only for a clock net that drives no register, so a leaf net, or a branch that
+also takes a register, is estimated with the signal values. Short leaf nets come out close to
+extraction that way. A long branch with a register on it does not, which is why the port
+skew step moves such a branch's buffer to its loads (Clock tree).
+
+The values fit the layer totals, not every net. On run 17, nets under 5 um, which run from
+pin to gcell in the global route, carry 12% to 54% more capacitance in the estimate than in
+extraction, and longer nets carry less, most in the lookup crossbar (15% to 18% less), where
+the wires are densest. The slack agreement is short of its figure mainly on those crossbar
+paths (``runs/15-constraints-on-wires-margins-and-estimates.rst``).
 
 
 ``make correlation`` runs the global router again on the routed netlist, estimates the wires

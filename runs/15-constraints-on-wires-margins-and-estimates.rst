@@ -1,0 +1,117 @@
+Constraints on the stage's wires, stage margins and the estimate's errors
+========================================================================
+
+Runs 19 to 21 took the flow from the scan database of run 17 at 8 threads. All three carry
+three fixes of 90948c1. The tree, global route and detailed route stages read the
+constraints again once their wires exist, so that the port budgets count from the register
+nearest the mean arrival on those wires. The ECO round repairs slew on the extraction. The
+scan stitching of f81357d keeps synchroniser first stages away from the lockup latches.
+Run 20 (763daa0) adds stage margins raised to cover run 17's losses. Run 21 (25526c1) adds
+to run 20 a move of the tree buffers that take a moved port register. Run 19 (90948c1) was
+stopped in its global route to give its threads to run 21. Runs 20 and 21 went on to
+sign-off.
+
+Port budget reference on the wires
+----------------------------------
+
+``at_mean_arrival`` picks the reference register when the constraints are read. The tree
+stage read them before any estimate, and the global route and detailed route stages before
+routing, so every stage between the tree and the ECO round timed its port paths against a
+register picked on cell delays alone (24 ps early on run 18's global route,
+``14-port-reference-and-release.rst``). Each of those stages now reads the constraints again
+after its estimate or extraction. The global route and detailed route stages still read them
+before routing, because the global router finds the clock nets through the timer. With no
+constraints read it reported ``Found 0 clock nets`` on run 17's tree database. A second read
+replaces the first one's port delays: on run 17's global route database, reading twice and
+reading once on the estimate gave the same port paths to the picosecond (``vout_ready`` to
+``vout_valid``, 297.0 ps of clock latency at the fast corner in both).
+
+Slew after the detailed route
+-----------------------------
+
+Run 17's one slew miss at SS was already there on the detailed route's extraction, at
+331.9 ps on the scan input of ``g_window_forward[4].u_window_bank/port_write``. The net is a
+104 um scan hop from a ``u_window_loader`` flop's ``QN``, which the global route had kept
+inside the limit with its 10% in hand. The ECO round now runs ``repair_design`` with the
+same 10% margin before its timing repair. On run 17's detailed route database it inserted
+one buffer on that net and left no pin over the limit (331.9 to 45.9 ps), without the
+``RSZ-0074`` error that buffering for setup gives there.
+
+Stage margins
+-------------
+
+Run 17 lost 111.7, 59.0 and 36.3 ps at 95% of the endpoints against margins of 100, 50 and
+25 ps. The losses are not set by the margins: run 14a raised the placement and tree margins
+from 30 and 20 ps to 100 and 50 ps and the losses stayed near 100 and 45 ps. The largest
+losses have causes that a margin covers but no repair at the stage removes:
+
+.. table::
+
+   ============ ============ =================================================================
+   stage        largest loss cause
+   ============ ============ =================================================================
+   placement    267.9 ps     clock gate enables of ``u_scatter_unit`` and
+                             ``u_source_sequencer``, whose gates are clocked ahead of their
+                             registers once the tree is built
+   clock tree   68.2 ps      ``u_fill_stage/half_beat`` registers, 60 of the 60 largest losses
+   global route 64.6 ps      ``u_lookup_crossbar/g_reply`` vectors, the same endpoints on which
+                             the estimate is most optimistic (below)
+   ============ ============ =================================================================
+
+Run 20 raises the margins to 120, 65 and 40 ps, run 17's losses with about 10% in hand.
+
+Clock pin slew on the estimates
+-------------------------------
+
+The flow's clock pin slew check failed on one pin on the estimates of run 17's tree and
+global route (92.6 and 61.4 ps at TT against 60 ps, ``u_window_loader/desc_sampled``) and
+passed on its extraction (45.8 ps). The port skew step had hung that register on a level-2
+tree net, whose buffer stood in the middle of the band 80 um from its loads at the north
+edge. The estimate gives a net the clock wire values only when it drives no register, so
+this net took the signal values (0.0407 instead of 0.0186 kohm/um), 3.0 kohm in its main
+segment against 1.8 kohm extracted. Set to the clock values, the estimate gave 48.6 ps.
+Moving the buffer to the middle of its loads instead gave 10.4 ps at the register and a
+worst of 37.6 ps over the block (a trial on run 19's tree database that moved the four such
+buffers standing over 20 um from their loads). The port skew step of 25526c1 moves every
+buffer that takes a moved register to the middle of its loads. In run 21 it moved 3.
+
+Estimated slack against extraction
+----------------------------------
+
+On run 17, 929 of the 1,000 worst endpoints had their estimated slack within 25 ps of the
+extracted one. Of the 71 outside, 65 are optimistic, and 37 of them are
+``u_lookup_crossbar/g_reply[*].vector`` registers, 19 are in the lanes (``mismatch_x``,
+``mismatch_y``, ``update_data``, ``product_y_*``) and 5 are scatter ``write_data``. Wire
+capacitance by unit and net length shows why:
+
+.. table::
+
+   ====================== ============= ============= ==============
+   unit                   nets under    nets of 5 to  nets of 25 um
+                          5 um          25 um         and more
+   ====================== ============= ============= ==============
+   ``u_lookup_crossbar``  +11.8%        -17.9%        -14.6%
+   lanes                  +19.4%        -10.0%        -8.2%
+   ``u_source_sequencer`` +15.1%        -7.9%         -9.4%
+   ``u_scatter_unit``     +23.7%        -4.0%         -1.7%
+   window banks           +21.9 to 35.5% -0.5 to +3.9% -2.1 to +0.9%
+   ====================== ============= ============= ==============
+
+The figures are the estimate's total over extraction's, less one. Short nets are
+overestimated everywhere, because the global route's lengths run from pin to gcell, and
+they carry the layer totals. Longer nets are underestimated most in the crossbar, whose
+cells lie along the south half of the band from x = 10 to 130 um, with the hot spot of
+run 17's congestion map near its east end. Extraction finds more capacitance there from the
+neighbouring wires than a layer's average gives. On the worst path of the table
+(``g_reply[0].reply_queue[1]`` to ``g_reply[0].vector[15]``) the data path took 624.7 ps
+estimated and 694.2 ps extracted. Its four high-fanout nets had 10% to 42% more capacitance
+extracted (12.9 to 14.2, 3.8 to 5.4, 28.7 to 35.6 and 15.9 to 21.2 fF).
+
+The per-layer values cannot follow that, since a layer's value is shared by the short nets
+that they overestimate. Raising the capacitance of M2 to M6 by 3% on run 17's database moved
+the layer totals to between +1.8% and +4.9% of extraction and the agreement from 92.9% to
+93.9% (mean +9.5 ps), so the 5% allowance is used up before the 95% is reached. It was not
+taken. A trial fit of the capacitance on nets of 5 um and more alone lowered M2 and M3 further,
+the wrong way. The next step is at the cause, the density of the crossbar's part of the
+band, and it needs a flow run from placement. ``global_placement`` takes one padding for
+every cell; whether it follows ``set_placement_padding`` on chosen instances was not tried.
