@@ -114,4 +114,7 @@ the layer totals to between +1.8% and +4.9% of extraction and the agreement from
 taken. A trial fit of the capacitance on nets of 5 um and more alone lowered M2 and M3 further,
 the wrong way. The next step is at the cause, the density of the crossbar's part of the
 band, and it needs a flow run from placement. ``global_placement`` takes one padding for
-every cell; whether it follows ``set_placement_padding`` on chosen instances was not tried.
+every cell and does not follow ``set_placement_padding`` on chosen instances: with 3 sites
+on each side of the crossbar's 7,540 cells, global placement of run 21's scan database at 4
+threads gave a database byte-identical to run 21's, built without it. A partial placement blockage
+over the crossbar's part of the band is the remaining lever there, and it was not tried.
