@@ -864,23 +864,25 @@ with extracted wires, before the ECO round.
                        51 ps on the median endpoint, about what the 5% late and early
                        derates take on some 490 ps of clock latency, and skew adds to
                        that. A gate enable loses more, because its gate is clocked
-                       earlier than its registers (below). Run 15 lost 99.9 ps at 95%,
-                       and run 17 lost 111.7 ps (267.9 ps at most), which is short.
+                       earlier than its registers (below). Run 17 lost 111.7 ps at 95%
+                       (267.9 ps at most, at a scatter apron gate), so the margin is that
+                       loss with about 10% in hand. Run 21 lost 111.4 ps (97.8% covered).
    clock tree   65 ps  the global route replaces the placement's Steiner estimate with
-                       routed lengths, detours and layer values. Run 14, built with 20 ps,
-                       lost 45.6 ps at 95%, and run 15 lost 28.0 ps (39.8 ps at most). Run
-                       17, the first with the values refitted to run 14, lost 59.0 ps,
-                       which is short.
-   global route 40 ps  detailed routing and extraction differ from the estimate. Run 15
-                       lost 30.3 ps at 95% and run 17 36.3 ps (64.6 ps at most), which is
-                       short. The estimate's slack is 12.7 ps better than extraction's on
-                       average in run 17 (``make correlation``). Run 18 repaired to 35 ps
-                       and its global route ended at +4.8 ps, because repair could not
-                       reach the margin there.
+                       routed lengths, detours and layer values. Run 17 lost 59.0 ps at
+                       95% (68.2 ps at most, on the fill stage's ``half_beat``
+                       registers), and the margin is that loss with about 10% in hand.
+                       Run 21 lost 59.0 ps (98.9% covered).
+   global route 40 ps  detailed routing and extraction differ from the estimate, which is
+                       optimistic on the crossbar, lane and scatter paths (Wire
+                       estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
+                       40 ps, run 21 lost 41.5 ps (93.8% covered, 57.4 ps at most), which
+                       is short. The loss rose with the margin, so it is left to the
+                       estimate rather than to a larger margin.
    ============ ====== =================================================================
 
-The placement and tree margins were raised after run 14 and tried on its scan netlist to the
-global route (run 14a), and then held in the full run 15.
+The margins are run 17's losses with about 10% in hand from run 20 on
+(``runs/15-constraints-on-wires-margins-and-estimates.rst``). The losses at placement and
+the tree did not change when the margins were raised, here and after run 14 (run 14a).
 
 Once the tree is built, a clock gate's clock pin is reached before its registers' by the
 gate's delay and the branch below it (a median of 121 ps over the 269 register gates of run

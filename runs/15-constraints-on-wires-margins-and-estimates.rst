@@ -11,6 +11,32 @@ to run 20 a move of the tree buffers that take a moved port register. Run 19 (90
 stopped in its global route to give its threads to run 21. Runs 20 and 21 went on to
 sign-off.
 
+Stages
+------
+
+.. table::
+
+   ================ ============== ============== ============== =================================
+   stage            run 19         run 20         run 21         note
+   ================ ============== ============== ============== =================================
+   placement        --             +120.2 / --    as run 20      run 17: +100.1
+   clock tree       -30.8 / -52.3  -24.5 / -52.3  -24.5 / -51.4  before repair
+   clock tree       +46.8 / +7.9   +46.9 / +7.9   +46.8 / +7.9   6,330, 6,329 and 6,310 hold
+                                                                 buffers
+   global route     +17.8 / -8.5   +24.8 / -9.4   +25.2 / -11.0  before repair, no overflow
+   global route     stopped        +19.5 / +6.4   +20.0 / +1.4   632 and 629 hold buffers
+   detailed route   --             +21.8 / -2.6   +25.4 / -2.2   0 router markers
+   ECO round        --             +18.3 / +4.1   +26.9 / +4.9   1 slew buffer each; 48 and 58
+                                                                 hold buffers; 0 markers
+   ================ ============== ============== ============== =================================
+
+Slacks are the flow's, setup at the slow corner and hold at the fast one, in ps. Run 19's
+placement is run 17's apart from the one flop that the stitching moved, and it gave the same
+tree figures before repair. Against run 17 the detailed route kept more of the global route's
+slack (+13.3 ps in run 17), and hold after the ECO round rose from +3.5 to +4.1 and +4.9 ps.
+The mean register clock arrival after the tree was 483.6 ps at the slow corner in both
+runs, as in run 17.
+
 Port budget reference on the wires
 ----------------------------------
 
@@ -59,6 +85,27 @@ losses have causes that a margin covers but no repair at the stage removes:
    ============ ============ =================================================================
 
 Run 20 raises the margins to 120, 65 and 40 ps, run 17's losses with about 10% in hand.
+Placement met its 120 ps (+120.2 ps) and the tree ended at +46.9 ps, short of 65 ps on a
+scan input crossing (``scan_in[0]`` to ``u_ahb_slave/error_second``, +58.0 ps).
+
+.. table::
+
+   ============ ====== =============== =============== ===============
+   stage        margin run 17 loss     run 20 loss     run 21 loss
+   ============ ====== =============== =============== ===============
+   placement    120 ps 111.7 (90.3%)   111.4 (97.8%)   111.4 (97.8%)
+   clock tree   65 ps  59.0 (91.3%)    59.0 (98.9%)    59.0 (98.9%)
+   global route 40 ps  36.3 (91.9%)    44.6 (92.7%)    41.5 (93.8%)
+   ============ ====== =============== =============== ===============
+
+Losses are in ps at 95% of the next stage's 1,000 worst endpoints, with the share covered by
+the margin in brackets (run 17's against its 100, 50 and 25 ps). The placement and tree
+losses did not move with their margins, and the raised margins now cover them. The global
+route's loss rose with its margin, from 36.3 to 44.6 and 41.5 ps. Its 50 largest losses in
+run 21 are in the crossbar (18), the lanes (15), the scatter unit (12) and the source
+sequencer (5), the units on which the estimate is most optimistic. It is short by 1.5 ps in
+run 21. That loss is the estimate's error, so it is left to
+the estimate and not to a larger margin.
 
 Clock pin slew on the estimates
 -------------------------------
@@ -73,7 +120,10 @@ segment against 1.8 kohm extracted. Set to the clock values, the estimate gave 4
 Moving the buffer to the middle of its loads instead gave 10.4 ps at the register and a
 worst of 37.6 ps over the block (a trial on run 19's tree database that moved the four such
 buffers standing over 20 um from their loads). The port skew step of 25526c1 moves every
-buffer that takes a moved register to the middle of its loads. In run 21 it moved 3.
+buffer that takes a moved register to the middle of its loads. In run 21 it moved 3, and the
+check passed on every stage: worst 37.6 ps on the tree's estimate, 51.5 ps on the global
+route's and 39.7 ps on the detailed route's extraction, against 92.6, 60.9 and 44.8 ps
+(``desc_sampled`` on the estimates) in run 20, which ran without the move.
 
 Estimated slack against extraction
 ----------------------------------
@@ -118,3 +168,31 @@ every cell and does not follow ``set_placement_padding`` on chosen instances: wi
 on each side of the crossbar's 7,540 cells, global placement of run 21's scan database at 4
 threads gave a database byte-identical to run 21's, built without it. A partial placement blockage
 over the crossbar's part of the band is the remaining lever there, and it was not tried.
+
+In runs 20 and 21 the agreement fell to 72.4% and 83.7% (mean +18.8 and +15.5 ps), with
+the per-layer capacitance within 1.6% on run 21 and 7.6% off on M7 in run 20 (0.4% of the
+wire). Of run 21's 163 endpoints outside 25 ps, 80 are the scatter banks' ``write_data``
+registers, 33 the crossbar's ``g_reply`` vectors and 27 the apron flags. On those same 1,000
+endpoints run 17's estimate was 12.0 ps optimistic on average, against 15.5 ps in run 21, so
+the error on them grew as well as the set changing. Both came with the global route margin of
+40 ps, which repairs more of these paths on the estimate. Whether the margin is the whole
+cause was not split, since runs 20 and 21 both carry it.
+
+A partial placement blockage of 40% over the crossbar's part of the band (x from 10 to 130
+um, y from 41 to 71 um) during global placement, taken off afterwards, was tried from run
+21's scan database at 4 threads to the global route. Global placement spread the crossbar
+from 41 to 71 um to 22 to 95 um in y, but the tree stage ended at +6.0 ps setup and -9.2 ps
+hold (+46.8 and +7.9 ps in run 21) with 91 um2 more cell area, and the global route began at
+-9.7 ps. It was stopped there and not taken. The cause of the lost slack was not split.
+
+Sign-off
+--------
+
+SIGNOFF_SECTION
+
+Not checked
+-----------
+
+The partial blockage trial was not routed, so its effect on the estimate's error is not
+measured. Run 19 was not routed. The correlation of run 20 and run 21 was not split by unit
+as run 17's was.

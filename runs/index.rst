@@ -49,6 +49,18 @@ decided something is named in the last column.
    18    60525ab+   ECO round      +1.5      0          -0.5     0          0     10,453     ``14-port-reference-and-release.rst``
    18    60525ab+   sign-off       +1.5      0          -0.5     0          0     10,453     ``14-port-reference-and-release.rst``
    v1.0  3c370f5    sign-off       +17.6     0          +3.5     0          0     10,375     ``14-port-reference-and-release.rst``
+   19    90948c1    clock tree     +46.8     0          +7.9     --         --    10,326     ``15-constraints-on-wires-margins-and-estimates.rst``
+   19    90948c1    global route   +17.8     0          -8.5     0          --    10,326     ``15-constraints-on-wires-margins-and-estimates.rst``
+   20    763daa0    clock tree     +46.9     0          +7.9     --         --    10,329     ``15-constraints-on-wires-margins-and-estimates.rst``
+   20    763daa0    global route   +19.5     0          +6.4     0          --    10,376     ``15-constraints-on-wires-margins-and-estimates.rst``
+   20    763daa0    detailed route +21.8     0          -2.6     0          0     10,376     ``15-constraints-on-wires-margins-and-estimates.rst``
+   20    763daa0    ECO round      +18.3     0          +4.1     0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
+   20    763daa0    sign-off       +18.3     0          +4.1     0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
+   21    25526c1    clock tree     +46.8     0          +7.9     --         --    10,328     ``15-constraints-on-wires-margins-and-estimates.rst``
+   21    25526c1    global route   +20.0     0          +1.4     0          --    10,375     ``15-constraints-on-wires-margins-and-estimates.rst``
+   21    25526c1    detailed route +25.4     0          -2.2     0          0     10,375     ``15-constraints-on-wires-margins-and-estimates.rst``
+   21    25526c1    ECO round      +26.9     0          +4.9     0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
+   21    25526c1    sign-off       SIGNOFF_SETUP 0          SIGNOFF_HOLD 0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -70,7 +82,11 @@ of a2739f1. Runs 17 and 18 ran the whole flow from the stage scripts of 072f3aa 
 detailed route. The sign-off rows of runs 17 and 18 give the extracted slack of the sign-off
 command and the DRC markers beyond a stock block's. The ``v1.0`` row is the release run of
 3c370f5, which reused run 17's stages through the detailed route and reran the ECO round,
-finish, views and sign-off.
+finish, views and sign-off. Runs 19 to 21 started from run 17's scan database with the scan
+stitching of f81357d. Run 19 was stopped during the global route's repair, so its global
+route row gives the figures before repair. Run 21 reused run 20's placement, which its
+changes do not touch. The sign-off row of run 21 is the sign-off command's run on its
+database with the pending list of the closing commit (``--record``).
 
 Correlation and margins
 -----------------------
@@ -91,4 +107,6 @@ margin. Run 13 had no layer fit.
    14    83.3%        +2.5%       100.1 against 30   45.6 against 20    48.0 against 25
    15    82.3%        +2.0% (M6)  99.9 against 100   28.0 against 50    30.3 against 25
    17    92.9%        +4.2% (M7)  111.7 against 100  59.0 against 50    36.3 against 25
+   20    72.4%        +7.6% (M7)  111.4 against 120  59.0 against 65    44.6 against 40
+   21    83.7%        +1.6% (M2)  111.4 against 120  59.0 against 65    41.5 against 40
    ===== ============ =========== ================== ================== ==================
