@@ -32,7 +32,7 @@ Stages
 
 Slacks are the flow's, setup at the slow corner and hold at the fast one, in ps. Run 19's
 placement is run 17's apart from the one flop that the stitching moved, and it gave the same
-tree figures before repair. Against run 17 the detailed route kept more of the global route's
+setup figures at the tree before repair. Against run 17 the detailed route kept more of the global route's
 slack (+13.3 ps in run 17), and hold after the ECO round rose from +3.5 to +4.1 and +4.9 ps.
 The mean register clock arrival after the tree was 483.6 ps at the slow corner in both
 runs, as in run 17.
@@ -48,7 +48,7 @@ register picked on cell delays alone (24 ps early on run 18's global route,
 after its estimate or extraction. The global route and detailed route stages still read them
 before routing, because the global router finds the clock nets through the timer. With no
 constraints read it reported ``Found 0 clock nets`` on run 17's tree database. A second read
-replaces the first one's port delays: on run 17's global route database, reading twice and
+replaces the first one's port delays. On run 17's global route database, reading twice and
 reading once on the estimate gave the same port paths to the picosecond (``vout_ready`` to
 ``vout_valid``, 297.0 ps of clock latency at the fast corner in both).
 
@@ -62,6 +62,14 @@ inside the limit with its 10% in hand. The ECO round now runs ``repair_design`` 
 same 10% margin before its timing repair. On run 17's detailed route database it inserted
 one buffer on that net and left no pin over the limit (331.9 to 45.9 ps), without the
 ``RSZ-0074`` error that buffering for setup gives there.
+
+In runs 20 and 21 the repair buffered one net each, and run 21's sign-off found no pin over
+the limit (315.6 ps at worst, a macro clock gate's output). Run 20's sign-off found one,
+336.7 ps on the scan input of ``g_window_forward[6].u_window_bank/read_data[26]``, a 94 um hop
+from a ``g_window_forward[7]`` flop's ``QN``. That net was at 215.8 ps on the detailed
+route's extraction and came back from the ECO round's routing of every net at 336.7 ps, after
+the repair. The repair before the reroute cannot see such a net. A check of slew on the ECO
+round's own extraction, with a second repair where it fails, is not in the flow yet.
 
 Stage margins
 -------------
@@ -103,9 +111,9 @@ the margin in brackets (run 17's against its 100, 50 and 25 ps). The placement a
 losses did not move with their margins, and the raised margins now cover them. The global
 route's loss rose with its margin, from 36.3 to 44.6 and 41.5 ps. Its 50 largest losses in
 run 21 are in the crossbar (18), the lanes (15), the scatter unit (12) and the source
-sequencer (5), the units on which the estimate is most optimistic. It is short by 1.5 ps in
-run 21. That loss is the estimate's error, so it is left to
-the estimate and not to a larger margin.
+sequencer (5), the units on which the estimate is most optimistic. Run 21 is 1.5 ps short.
+That loss is the estimate's error, so it is left to the estimate and not to a larger
+margin.
 
 Clock pin slew on the estimates
 -------------------------------
@@ -121,7 +129,7 @@ Moving the buffer to the middle of its loads instead gave 10.4 ps at the registe
 worst of 37.6 ps over the block (a trial on run 19's tree database that moved the four such
 buffers standing over 20 um from their loads). The port skew step of 25526c1 moves every
 buffer that takes a moved register to the middle of its loads. In run 21 it moved 3, and the
-check passed on every stage: worst 37.6 ps on the tree's estimate, 51.5 ps on the global
+check passed on every stage, with a worst of 37.6 ps on the tree's estimate, 51.5 ps on the global
 route's and 39.7 ps on the detailed route's extraction, against 92.6, 60.9 and 44.8 ps
 (``desc_sampled`` on the estimates) in run 20, which ran without the move.
 
@@ -167,14 +175,14 @@ band, and it needs a flow run from placement. ``global_placement`` takes one pad
 every cell and does not follow ``set_placement_padding`` on chosen instances: with 3 sites
 on each side of the crossbar's 7,540 cells, global placement of run 21's scan database at 4
 threads gave a database byte-identical to run 21's, built without it. A partial placement blockage
-over the crossbar's part of the band is the remaining lever there, and it was not tried.
+over the crossbar's part of the band is the remaining lever there (below).
 
 In runs 20 and 21 the agreement fell to 72.4% and 83.7% (mean +18.8 and +15.5 ps), with
 the per-layer capacitance within 1.6% on run 21 and 7.6% off on M7 in run 20 (0.4% of the
 wire). Of run 21's 163 endpoints outside 25 ps, 80 are the scatter banks' ``write_data``
 registers, 33 the crossbar's ``g_reply`` vectors and 27 the apron flags. On those same 1,000
 endpoints run 17's estimate was 12.0 ps optimistic on average, against 15.5 ps in run 21, so
-the error on them grew as well as the set changing. Both came with the global route margin of
+the error grew on the same endpoints and not only through a change of the set. Both came with the global route margin of
 40 ps, which repairs more of these paths on the estimate. Whether the margin is the whole
 cause was not split, since runs 20 and 21 both carry it.
 
@@ -188,7 +196,36 @@ hold (+46.8 and +7.9 ps in run 21) with 91 um2 more cell area, and the global ro
 Sign-off
 --------
 
-SIGNOFF_SECTION
+Run 20's sign-off ended ``SIGNOFF FAIL vrt (not signed off): 27 passed; failed: crossings;
+open: electrical``. Crossings failed only on its pending row, under which nothing failed any
+more, and electrical was open on the slew miss above. Run 21's own ``make signoff`` ended
+``SIGNOFF FAIL vrt (not signed off): 26 passed; failed: crossings, electrical, record``, where
+crossings and electrical failed only on their pending rows and record on run 14's figures
+(setup +26.9 ps against +5.6 ps recorded). With those rows removed (5040364), the sign-off
+command on run 21's database with ``--record`` ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS vrt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table::
+
+   ================================== ================ ================ ================
+   figure                             run 17           run 20           run 21
+   ================================== ================ ================ ================
+   setup, func at SS                  +17.6 ps         +18.3 ps         +26.9 ps
+   hold at FF, both modes             +3.5 ps          +4.1 ps          +4.9 ps
+   port skew, clk at SS (45.45 ps)    39.8 ps          40.9 ps          41.5 ps
+   clock pin slew at TT (60 ps)       45.5 ps          44.1 ps          39.6 ps
+   slew at SS (320 ps)                332.4 ps         336.7 ps         315.6 ps
+   crossings                          fail             pass             pass
+   IR drop                            1.87%            1.87%            1.86%
+   placed cells                       69,490           69,556           69,546
+   ================================== ================ ================ ================
+
+The project's own checks on run 21 passed (four-state reset check, scan shift on the placed
+and final netlists, floorplan, SLVT at 18.6%, views, clock pin slew at every stage, and
+every bad case), except correlation and margins, at the figures above.
 
 Not checked
 -----------

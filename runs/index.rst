@@ -60,7 +60,7 @@ decided something is named in the last column.
    21    25526c1    global route   +20.0     0          +1.4     0          --    10,375     ``15-constraints-on-wires-margins-and-estimates.rst``
    21    25526c1    detailed route +25.4     0          -2.2     0          0     10,375     ``15-constraints-on-wires-margins-and-estimates.rst``
    21    25526c1    ECO round      +26.9     0          +4.9     0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
-   21    25526c1    sign-off       SIGNOFF_SETUP 0          SIGNOFF_HOLD 0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
+   21    25526c1    sign-off       +26.9     0          +4.9     0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -86,7 +86,8 @@ finish, views and sign-off. Runs 19 to 21 started from run 17's scan database wi
 stitching of f81357d. Run 19 was stopped during the global route's repair, so its global
 route row gives the figures before repair. Run 21 reused run 20's placement, which its
 changes do not touch. The sign-off row of run 21 is the sign-off command's run on its
-database with the pending list of the closing commit (``--record``).
+database with ``--record`` and the pending list of 5040364, whose rows for the command's own
+checks are those of the closing commit.
 
 Correlation and margins
 -----------------------
