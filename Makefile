@@ -15,6 +15,10 @@ export BUILD
 export TECH_DIR := $(BUILD)/tech
 export FUNC_SDC
 
+# the run named in generated files
+RUN_NAME ?= the run of commit $(shell git describe --always --dirty 2>/dev/null)
+export RUN_NAME
+
 .PHONY: all tech synth floorplan place ci-flow check-placed check-floorplan check-floorplan-bad FORCE
 all: place
 

@@ -894,21 +894,53 @@ clocks at placement (``runs/14-port-reference-and-release.rst``).
 ECO round
 ~~~~~~~~~
 
-The last violations are repaired on the routed database by ``flow/eco.tcl``, in the stage
-``5_3_eco``. It times the routed block on the parasitics that the detailed route stage
-extracted. It first repairs slew with 10% in hand, as the global route stage does, because
-the detailed route can take a long net past the limit that the estimate kept it within (a
-104 um scan hop at 331.9 ps against 320 ps on run 17's extraction). It then repairs setup
-by sizing, threshold swaps and pin swaps (buffering for setup needs a tree of global routes
-for each net, which the routed database no longer matches), and hold with delay buffers,
-hold in shift on ``rst_n`` included. Every cell that the repair left
-alone is locked while the new and resized cells are legalised, so that the rest of the block
-keeps the placement that was timed. The global router routes the nets whose pins changed or
-moved, and the detailed router then routes every net again from its guides, as the detailed
-route stage did. Rerouting only the changed nets and keeping all other wires was tried on
-run 13's database. The router stopped once at a pin without an access point beside a new cell
-(DRT-1231). With that net rerouted too, it stayed at about 600 markers for 28 passes, with
-shorts against kept wires that it would not move.
+The last violations are repaired on the routed database in the stage ``5_3_eco``, by rounds
+of ``flow/eco.tcl``, each in a session of its own. A round extracts the database before it
+(the first round takes the detailed route stage's extraction) and checks it:
+
+.. table::
+
+   ============================== =======================================================
+   check                          bar
+   ============================== =======================================================
+   setup, slow and fast corners   worst slack at least 0 ps
+   hold, slow and fast corners    worst slack at least 0 ps
+   slew and capacitance           no pin over the library's limits
+   router markers                 none
+   ============================== =======================================================
+
+A database that passes is the stage's result. Otherwise the round repairs on that
+extraction, routes, saves its result and extracts it for the next round to check. A check
+that still misses after three rounds of repair stops the stage. A session extracts only after
+its save and routes nothing after it, because extraction leaves the wires in memory broken
+for the router: a session that extracted run 20's ECO database and then routed it met
+886,311 markers and connectivity breaks on kept wires. Fanout is not checked here: neither the kit's Liberty nor the constraints set a
+fanout limit, and the fanout count stops the session with a signal 11 when none is set.
+
+The repair takes slew first, with 10% in hand as at global route, because the detailed route
+can take a long net past the limit that the estimate kept it within (a 104 um scan hop at
+331.9 ps against 320 ps on run 17's extraction). It then repairs setup by sizing, threshold
+swaps and pin swaps (buffering for setup needs a tree of global routes for each net, which
+the routed database no longer matches), and hold with delay buffers to 5 ps, hold in shift
+on ``rst_n`` included. The 5 ps keep the route's change to the repaired paths in hand, so
+that one round is normally enough. Every cell that the repair left alone is locked while the
+new and resized cells are legalised.
+
+The route is incremental. The wires of every net on a new, resized or moved cell are
+removed, and so are the signal wires of every cell within 1 um and one row of such a cell,
+because a new cell can take the access points of its neighbour's pins. Every other wire is
+kept, with the guides of every net, so the detailed router completes the removed nets and
+moves a kept wire only where a marker calls for it. On run 20's detailed route database the
+first round added 49 hold buffers, routed 685 nets again (486 of the existing nets changed
+length, every other net kept its wire) and ended with 0 markers in 24 minutes at 8 threads.
+The second round's check passed with setup +22.3 ps and hold +4.7 ps. The earlier round
+routed all 70,133 nets again, took about an hour, and on the same database took a 94 um scan
+hop from 215.8 ps to 336.7 ps, over the slew limit, without seeing it. Given that earlier
+result as a round's input, the check reports the slew violation and the round repairs it
+(``runs/16-release-1.1.rst``). Run 13's attempt at an incremental route set the guides of the
+kept nets aside and rerouted no neighbour. It stopped once at a pin without an access point
+beside a new cell (DRT-1231), and stayed at about 600 markers with shorts against kept wires
+that the router could not move.
 
 The port budgets count from the register clock pin nearest the mean clock arrival, which is
 picked when the constraints are read. Every stage from the tree on therefore reads them on

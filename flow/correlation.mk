@@ -18,7 +18,7 @@ $(CORRELATION)/routed_nets.txt: $(CORRELATION)/routed.sha
 
 # layer values
 rc-fit: $(CORRELATION)/routed_nets.txt
-	python3 flow/rc_fit.py --nets $< --database $(ROUTED_DB) --setrc $(PLATFORM_DIR)/setRC.tcl \
+	python3 flow/rc_fit.py --nets $< --database $(ROUTED_DB) --run "$(RUN_NAME)" --setrc $(PLATFORM_DIR)/setRC.tcl \
 	  --route-layers $$(tclsh <<< 'source $(TECH_DIR)/technology.tcl ; puts [lrange $$tech_signal_layers 1 end]') \
 	  --output flow/layer_rc.tcl | tee $(CORRELATION)/rc_fit.txt
 

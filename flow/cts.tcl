@@ -2,6 +2,14 @@ source flow/corners.tcl
 
 load_corners $::env(BUILD)/3_place.odb
 set block [ord::get_db_block]
+
+# mirroring
+# optimize_mirroring breaks ties in an order that is not repeatable once a
+# session has run other steps: two runs of this stage from one database, after
+# identical repairs and legalisation, mirrored 10 cells differently. Run first
+# in a session, it gave one result every time, so each stage mirrors the
+# previous stage's cells before anything else.
+optimize_mirroring
 set tech [[ord::get_db] getTech]
 read_sdc $::env(SYNTH_SDC)
 source $platform_dir/setRC.tcl
@@ -240,8 +248,9 @@ set cts_hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
+# the tree and repair cells are mirrored at the start of the global route
+# stage (flow/groute.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -1,6 +1,20 @@
 source flow/corners.tcl
 
-load_corners $::env(BUILD)/5_2_droute.odb
+# one round a session
+# a round checks the database before it on that database's extraction and,
+# where anything misses, repairs, routes, saves and extracts the result for the
+# next round to check. Extraction breaks the wires of the database in memory
+# for the router (886,311 markers and connectivity breaks on kept wires when
+# one session extracted run 20's ECO database and then routed it), so a round
+# extracts only after its save.
+set round $::env(ECO_ROUND)
+set eco_rounds 3
+if { $round == 1 } {
+  set input $::env(BUILD)/5_2_droute.odb
+} else {
+  set input $::env(BUILD)/5_3_eco_round[expr { $round - 1 }].odb
+}
+load_corners $input
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
@@ -10,22 +24,17 @@ set_wire_rc -clock -layers {M5 M6}
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 
-proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # extracted wires
-# the estimate is made first so that nets changed by the repair are estimated,
-# while every other net keeps the parasitics that the detailed route stage
-# extracted from this database
+# the estimate comes first so that nets changed by the repair are estimated,
+# while every other net keeps its extracted parasitics
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
+if { $round == 1 } {
+  set spef $::env(BUILD)/5_2_droute.spef
+} else {
+  set spef [file rootname $input].spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD)/5_2_droute.spef
+  read_spef -corner $corner $spef
 }
 
 # constraints
@@ -34,102 +43,197 @@ foreach corner {slow fast} {
 # extracted wires; read before any wire, the pin was 24 ps early on the
 # estimated wires of run 18's global route database
 read_flow_constraints
-report_stage eco_before_repair
+report_stage eco_round${round}_input
 
+# check of the input
+# setup and hold at both corners against zero, and slew and capacitance
+# against the library limits. Neither the kit's Liberty nor the constraints set
+# a fanout limit, and the fanout count stops the session with signal 11 when
+# none is set, so fanout is left to sign-off.
+set misses {}
+set figures {}
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  lappend figures [format "setup %.1f ps and hold %.1f ps at %s" $setup $hold $corner]
+  if { $setup < 0 } {
+    lappend misses [format "setup %.1f ps at %s" $setup $corner]
+  }
+  if { $hold < 0 } {
+    lappend misses [format "hold %.1f ps at %s" $hold $corner]
+  }
+}
+set markers [$block findMarkerCategory DRC]
+set marker_count [expr { $markers == "NULL" ? 0 : [$markers getMarkerCount] }]
+foreach {check count} [list \
+  "slew violations" [sta::max_slew_violation_count] \
+  "capacitance violations" [sta::max_capacitance_violation_count] \
+  "router markers" $marker_count] {
+  lappend figures "$count $check"
+  if { $count > 0 } {
+    lappend misses "$count $check"
+  }
+}
+puts "eco: round $round: input has [join $figures {, }]"
+
+if { $misses == {} } {
+  puts "eco: round $round: input met, taken as the result"
+  file copy -force $input $::env(BUILD)/5_3_eco.odb
+  file copy -force $spef $::env(BUILD)/5_3_eco.spef
+  report_stage eco
+  exit
+}
+puts "eco: round $round: [join $misses {, }]"
+if { $round > $eco_rounds } {
+  error "eco: still missing after $eco_rounds rounds: [join $misses {, }]"
+}
+
+# cells before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair on extracted wires
+# the detailed route can leave a long net over the slew limit where the
+# estimate kept it within (a 104 um scan hop at 331.9 ps against 320 ps on
+# run 17's extraction), so slew is repaired first, with the global route
+# stage's 10% in hand
 set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_slew_margin 10
-set setup_met [expr { [sta::worst_slack -max -corner slow] >= $eco_setup_margin }]
-set hold_met [expr { [sta::worst_slack -min -corner fast] >= $eco_hold_margin }]
-set slew_met [expr { [sta::max_slew_violation_count] == 0 }]
-if { $setup_met && $hold_met && $slew_met } {
-  puts "eco: timing met on the routed database, nothing to repair"
-} else {
-  # cells and nets before the round
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
 
-  # repair on extracted wires
-  # the detailed route can leave a long net over the slew limit where the
-  # estimate kept it within (a 104 um scan hop at 331.9 ps against 320 ps on
-  # run 17's extraction), so slew is repaired first, with the global route
-  # stage's 10% in hand
-  global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin
+# buffering needs a tree of global routes for each net, which the routed
+# database no longer matches (RSZ-0074 on run 13), so setup is repaired by
+# sizing, threshold swaps and pin swaps alone
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin
 
-  # buffering needs a tree of global routes for each net, which the routed
-  # database no longer matches (RSZ-0074 on run 13), so setup is repaired by
-  # sizing, threshold swaps and pin swaps alone
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
-  repair_timing -hold -hold_margin $eco_hold_margin
+# legal placement
+# the cells that the repair left alone are locked, so that only new and
+# resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
+       && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_eco_round${round}_congestion.rpt
 
-  # legal placement
-  # the cells that the repair left alone are locked, so that only new and
-  # resized cells move and the rest of the block keeps the placement that was
-  # timed
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
-         && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# changed cells
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name] } {
+    lappend changed $inst
+    incr added
+    continue
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  lassign [dict get $cells_before $name] master location orient
+  if { $master != [[$inst getMaster] getName] } {
+    lappend changed $inst
+    incr resized
+  } elseif { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
+    lappend changed $inst
   }
-  check_placement -verbose
-
-  # detailed route
-  # the global router routes the nets whose pins changed or moved, and every
-  # signal and clock net is then routed again from its guides, as the
-  # detailed route stage routed it. On run 13's database, rerouting only the
-  # changed nets and keeping every other wire stopped once at a pin without
-  # an access point (DRT-1231) and then stayed at about 600 markers for 28
-  # passes, shorts against the kept wires that the router would not move.
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_eco_congestion.rpt
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  set added 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $cells_before $name] } {
-      incr added
-    } elseif { [lindex [dict get $cells_before $name] 0] != [[$inst getMaster] getName] } {
-      incr resized
-    }
-  }
-  puts "eco: $added cells added, $resized resized, $rerouted nets routed again"
-  detailed_route \
-    -output_drc $::env(BUILD)/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  global_connect
-
-  set violations 0
-  set markers [$block findMarkerCategory DRC]
-  if { $markers != "NULL" } {
-    set violations [$markers getMarkerCount]
-  }
-  puts "eco: $violations violations"
 }
 
-# the database is saved ahead of extraction, which drops the router's patches
-save_stage $::env(BUILD)/5_3_eco.odb
+# neighbours of changed cells
+# a cell placed beside an untouched one can take the access points of its
+# pins (DRT-1231 on a scan enable pin in run 13's trial), so the signal nets of
+# cells within a micron and a row of a changed cell are routed again too; clock
+# nets of those neighbours keep their wires
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [ord::microns_to_dbu 1.0]
+set boxes_by_row [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set xlo [expr { [$box xMin] - $halo }]
+  set xhi [expr { [$box xMax] + $halo }]
+  set ylo [expr { [$box yMin] - $row_height }]
+  set yhi [expr { [$box yMax] + $row_height }]
+  for {set row [expr { $ylo / $row_height }]} {$row <= $yhi / $row_height} {incr row} {
+    dict lappend boxes_by_row $row [list $xlo $ylo $xhi $yhi]
+  }
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr { ([$box yMin] + [$box yMax]) / 2 / $row_height }]
+  if { ![dict exists $boxes_by_row $row] } {
+    continue
+  }
+  foreach near [dict get $boxes_by_row $row] {
+    lassign $near xlo ylo xhi yhi
+    if { [$box xMax] > $xlo && [$box xMin] < $xhi && [$box yMax] > $ylo && [$box yMin] < $yhi } {
+      lappend neighbours $inst
+      break
+    }
+  }
+}
 
-read_extraction $::env(BUILD)/5_3_eco.spef
-report_stage eco
+# incremental route
+# the wires of the changed cells' nets and their neighbours' signal nets are
+# removed and every other wire is kept, so the router completes those nets and
+# moves kept wires only where a marker needs it
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach inst $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: round $round: $added cells added, $resized resized, [llength $changed] changed, [llength $neighbours] beside them, $rerouted nets routed again"
+
+set route_start [clock seconds]
+detailed_route \
+  -output_drc $::env(BUILD)/5_3_eco_round${round}_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+global_connect
+
+set violations 0
+set markers [$block findMarkerCategory DRC]
+if { $markers != "NULL" } {
+  set violations [$markers getMarkerCount]
+}
+puts "eco: round $round: $violations router markers, route time [expr { [clock seconds] - $route_start }] s"
+
+# the next round checks this result on its extraction
+save_stage $::env(BUILD)/5_3_eco_round${round}.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/5_3_eco_round${round}.spef

@@ -2,6 +2,9 @@ source flow/corners.tcl
 
 load_corners $::env(BUILD)/4_cts.odb
 set block [ord::get_db_block]
+
+# mirroring of the tree and repair cells, first in the session (flow/cts.tcl)
+optimize_mirroring
 # read ahead of the router too, which finds the clock nets through them
 read_flow_constraints
 source $platform_dir/setRC.tcl

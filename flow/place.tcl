@@ -23,8 +23,8 @@ set place_setup_margin 120
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # legal placement
+# the cells are mirrored at the start of the tree stage (flow/cts.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # supplies of the tie, scan and repair cells
