@@ -933,7 +933,10 @@ kept, with the guides of every net, so the detailed router completes the removed
 moves a kept wire only where a marker calls for it. On run 20's detailed route database the
 first round added 49 hold buffers, routed 685 nets again (486 of the existing nets changed
 length, every other net kept its wire) and ended with 0 markers in 24 minutes at 8 threads.
-The second round's check passed with setup +22.3 ps and hold +4.7 ps. The earlier round
+The second round's check passed with setup +22.3 ps and hold +4.7 ps. An incremental route
+that ends with a router marker, an unrouted net or a pin without an access point (DRT-1231,
+which stops the router after its first pass) leaves a note, and the next round routes every
+net again from its guides. The earlier round
 routed all 70,133 nets again, took about an hour, and on the same database took a 94 um scan
 hop from 215.8 ps to 336.7 ps, over the slew limit, without seeing it. Given that earlier
 result as a round's input, the check reports the slew violation and the round repairs it
@@ -952,3 +955,20 @@ routing, because the global router finds the clock nets through them (with none 
 found no clock net on run 17's tree database). On run 17's global route database, reading
 twice gave the same port paths as reading once on the estimate, so the second read replaces
 the first one's port delays, reference pin included.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Every stage runs at 8 threads and is rerun only when the content of its inputs changes, and
+from one database it must give the same database every time. ``optimize_mirroring`` did not.
+Two runs of the tree stage from one placed database, side by side, made byte-identical
+repairs and legalisation and then mirrored about 10 cells differently: clock delay buffers
+stacked in one column, hold buffers on the west edge and an input buffer. That moved the
+tree's setup slack by 0.1 ps, and a clean build of 29406cc ended the global route with hold
+at +0.9 ps where run 21 had +1.4 ps. Run first in a session, after the database is read, the
+same step gave one result in every run. The tree stage therefore mirrors the placement before
+anything else, and the global route stage mirrors the tree and its repair cells. With that,
+two runs side by side from one global placement gave byte-identical placement, tree and
+global route databases. Synthesis through global placement, and the global route from one tree
+database, were already byte-identical between runs.
+

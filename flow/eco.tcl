@@ -74,6 +74,16 @@ foreach {check count} [list \
     lappend misses "$count $check"
   }
 }
+# a round whose incremental route failed leaves a note, and the next round
+# routes every net again
+set full_route 0
+set route_note [file rootname $input].failed
+if { [file exists $route_note] } {
+  set note [open $route_note]
+  lappend misses "incremental route of the round before: [string trim [read $note]]"
+  close $note
+  set full_route 1
+}
 puts "eco: round $round: input has [join $figures {, }]"
 
 if { $misses == {} } {
@@ -190,7 +200,8 @@ foreach inst [$block getInsts] {
 # incremental route
 # the wires of the changed cells' nets and their neighbours' signal nets are
 # removed and every other wire is kept, so the router completes those nets and
-# moves kept wires only where a marker needs it
+# moves kept wires only where a marker needs it. After a failed incremental
+# route every wire is removed and every net routed from its guides.
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -208,6 +219,13 @@ foreach inst $neighbours {
     }
   }
 }
+if { $full_route } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 set rerouted 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -219,18 +237,44 @@ dict for {name net} $nets {
 puts "eco: round $round: $added cells added, $resized resized, [llength $changed] changed, [llength $neighbours] beside them, $rerouted nets routed again"
 
 set route_start [clock seconds]
-detailed_route \
-  -output_drc $::env(BUILD)/5_3_eco_round${round}_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+utl::teeStringBegin
+set route_stopped [catch {
+  detailed_route \
+    -output_drc $::env(BUILD)/5_3_eco_round${round}_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+} route_message]
+set route_log [utl::teeStringEnd]
+if { $route_stopped } {
+  if { $full_route } {
+    error "eco: round $round: the router stopped routing every net: $route_message"
+  }
+  puts "eco: round $round: the router stopped: $route_message"
+  append route_log $route_message
+}
 global_connect
 
+# route result
+# the router stops at the end of its first pass when a pin has no access point
+# (DRT-1231), so such pins are counted from its messages
 set violations 0
 set markers [$block findMarkerCategory DRC]
 if { $markers != "NULL" } {
   set violations [$markers getMarkerCount]
 }
-puts "eco: round $round: $violations router markers, route time [expr { [clock seconds] - $route_start }] s"
+set no_access [regexp -all {DRT-1231} $route_log]
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
+    incr unrouted
+  }
+}
+puts "eco: round $round: $violations router markers, $no_access access errors, $unrouted unrouted nets, route time [expr { [clock seconds] - $route_start }] s"
+if { !$full_route && $violations + $no_access + $unrouted > 0 } {
+  set note [open $::env(BUILD)/5_3_eco_round${round}.failed w]
+  puts $note "$violations router markers, $no_access access errors, $unrouted unrouted nets"
+  close $note
+}
 
 # the next round checks this result on its extraction
 save_stage $::env(BUILD)/5_3_eco_round${round}.odb
