@@ -184,6 +184,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/correlation.mk
+include flow/mutants.mk
 
 # scan shift through the chains of the final netlist
 scan-shift-final: $(BUILD)/final.odb
