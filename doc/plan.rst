@@ -866,17 +866,17 @@ with extracted wires, before the ECO round.
                        that. A gate enable loses more, because its gate is clocked
                        earlier than its registers (below). Run 17 lost 111.7 ps at 95%
                        (267.9 ps at most, at a scatter apron gate), so the margin is that
-                       loss with about 10% in hand. Run 21 lost 111.4 ps (97.8% covered).
+                       loss with about 10% in hand. Runs 21 and 25 lost 111.4 ps (97.8% covered).
    clock tree   65 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 17 lost 59.0 ps at
                        95% (68.2 ps at most, on the fill stage's ``half_beat``
                        registers), and the margin is that loss with about 10% in hand.
-                       Run 21 lost 59.0 ps (98.9% covered).
+                       Run 21 lost 59.0 ps (98.9% covered), run 25 55.6 ps (99.9%).
    global route 40 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
-                       40 ps, run 21 lost 41.5 ps (93.8% covered, 57.4 ps at most), which
-                       is short. The loss rose with the margin, so it is left to the
+                       40 ps, run 21 lost 41.5 ps (93.8% covered, 57.4 ps at most) and
+                       run 25 45.1 ps (93.7%, 65.6 ps at most), which is short. The loss rose with the margin, so it is left to the
                        estimate rather than to a larger margin.
    ============ ====== =================================================================
 
@@ -933,7 +933,10 @@ kept, with the guides of every net, so the detailed router completes the removed
 moves a kept wire only where a marker calls for it. On run 20's detailed route database the
 first round added 49 hold buffers, routed 685 nets again (486 of the existing nets changed
 length, every other net kept its wire) and ended with 0 markers in 24 minutes at 8 threads.
-The second round's check passed with setup +22.3 ps and hold +4.7 ps. An incremental route
+The second round's check passed with setup +22.3 ps and hold +4.7 ps. In the release run
+(run 25) the first round added 2 slew and 54 hold buffers, routed 763 nets again with 0
+markers in 23 minutes, and the second round's check passed with +28.1 ps and +5.0 ps. An
+incremental route
 that ends with a router marker, an unrouted net or a pin without an access point (DRT-1231,
 which stops the router after its first pass) leaves a note, and the next round routes every
 net again from its guides. The earlier round
@@ -962,13 +965,12 @@ Repeatability
 Every stage runs at 8 threads and is rerun only when the content of its inputs changes, and
 from one database it must give the same database every time. ``optimize_mirroring`` did not.
 Two runs of the tree stage from one placed database, side by side, made byte-identical
-repairs and legalisation and then mirrored about 10 cells differently: clock delay buffers
+repairs and legalisation and then mirrored 12 cells differently: clock delay buffers
 stacked in one column, hold buffers on the west edge and an input buffer. That moved the
 tree's setup slack by 0.1 ps, and a clean build of 29406cc ended the global route with hold
 at +0.9 ps where run 21 had +1.4 ps. Run first in a session, after the database is read, the
 same step gave one result in every run. The tree stage therefore mirrors the placement before
 anything else, and the global route stage mirrors the tree and its repair cells. With that,
-two runs side by side from one global placement gave byte-identical placement, tree and
-global route databases. Synthesis through global placement, and the global route from one tree
-database, were already byte-identical between runs.
+two clean builds of 6230e89 side by side (runs 25 and 26) gave byte-identical databases at
+every stage from the floorplan to the finish (``runs/16-release-1.1.rst``).
 

@@ -61,6 +61,19 @@ decided something is named in the last column.
    21    25526c1    detailed route +25.4     0          -2.2     0          0     10,375     ``15-constraints-on-wires-margins-and-estimates.rst``
    21    25526c1    ECO round      +26.9     0          +4.9     0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
    21    25526c1    sign-off       +26.9     0          +4.9     0          0     10,380     ``15-constraints-on-wires-margins-and-estimates.rst``
+   22    29406cc    clock tree     +46.9     0          +7.9     --         --    10,328     ``16-release-1.1.rst``
+   22    29406cc    global route   +19.3     0          +0.9     0          --    10,375     ``16-release-1.1.rst``
+   23    5097734    clock tree     +43.4     0          +9.9     --         --    10,328     ``16-release-1.1.rst``
+   23    5097734    global route   +19.3     0          +0.9     0          --    10,375     ``16-release-1.1.rst``
+   24    5097734    global route   +19.3     0          +0.9     0          --    10,375     ``16-release-1.1.rst``
+   20a   5097734*   ECO round      +22.3     0          +4.7     0          0     10,380     ``16-release-1.1.rst``
+   20b   6230e89    ECO round      --        --         --       --         --    --         ``16-release-1.1.rst``
+   25    6230e89    clock tree     +43.4     0          +9.9     --         --    10,328     ``16-release-1.1.rst``
+   25    6230e89    global route   +19.3     0          +0.9     0          --    10,375     ``16-release-1.1.rst``
+   25    6230e89    detailed route +33.5     0          -3.7     0          0     10,375     ``16-release-1.1.rst``
+   25    6230e89    ECO round      +28.1     0          +5.0     0          0     10,380     ``16-release-1.1.rst``
+   v1.1  c70e475    sign-off       +28.1     0          +5.0     0          0     10,380     ``16-release-1.1.rst``
+   26    6230e89    finish         +28.1     0          +5.0     0          0     10,380     ``16-release-1.1.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -87,7 +100,15 @@ stitching of f81357d. Run 19 was stopped during the global route's repair, so it
 route row gives the figures before repair. Run 21 reused run 20's placement, which its
 changes do not touch. The sign-off row of run 21 is the sign-off command's run on its
 database with ``--record`` and the pending list of 5040364, whose rows for the command's own
-checks are those of the closing commit.
+checks are those of the closing commit. Run 22 is a clean build of 29406cc to the global
+route. Runs 23 and 24 ran placement, tree and global route side by side from run 21's global
+placement with the mirroring of 5097734, and gave identical databases. Trials 20a and 20b ran
+the new ECO round on run 20's detailed route database and on the old round's result; trial
+20a used 5097734's round before its check printed its figures, and trial 20b was stopped in
+its full route to free memory for run 25. Run 25 is the release run: ``make signoff`` from a
+clean checkout of 6230e89, which stopped at the view check and went on in the same folder at
+c70e475 without rebuilding a stage. Its ``v1.1`` row is the sign-off command's. Run 26 built
+6230e89 to the finish beside it, with every database identical to run 25's.
 
 Correlation and margins
 -----------------------
@@ -110,4 +131,5 @@ margin. Run 13 had no layer fit.
    17    92.9%        +4.2% (M7)  111.7 against 100  59.0 against 50    36.3 against 25
    20    72.4%        +7.6% (M7)  111.4 against 120  59.0 against 65    44.6 against 40
    21    83.7%        +1.6% (M2)  111.4 against 120  59.0 against 65    41.5 against 40
+   v1.1  83.7%        +2.6% (M7)  111.4 against 120  55.6 against 65    45.1 against 40
    ===== ============ =========== ================== ================== ==================
