@@ -202,11 +202,12 @@ Open
 - Correlation and the global route margin, as above. The next attempt is at the crossbar's
   density, from placement.
 - The fallback of a failed incremental route was seen to start (trial 20b) but not to finish.
-- ``runs/signoff.csv`` holds run 21's figures, within 2% of run 25's; it was not recorded
-  from run 25 when this record was written.
-- A clean ``make signoff`` of c70e475 itself, rather than of 6230e89 with the view check
-  fix applied in its folder, was started after run 25 and had not ended when this record
-  was written.
+- ``runs/signoff.csv`` holds run 21's figures, within 2% of run 25's. A sign-off run with
+  ``--record`` on run 25's database was started and stopped unfinished, so the file was not
+  renewed.
+- No clean ``make signoff`` of c70e475 itself has run. One was started after run 25 and
+  stopped unfinished, so the release rests on run 25 (6230e89, with the view check fix of
+  c70e475 applied in its folder) and on run 26's identical databases.
 
 Surviving mutants
 -----------------
