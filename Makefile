@@ -195,8 +195,11 @@ scan-shift-final: $(BUILD)/final.odb
 # every stage to the GDS and the hand-off views, the command, then the
 # project's own checks on the final database. The command exits 0 while every
 # miss is on the pending list; each own check runs even when another fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: finish views
-	status=0 ; signoff run signoff/vrt.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrt || status=1 ; \
+	status=0 ; signoff run signoff/vrt.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/vrt || status=1 ; \
 	$(MAKE) -k xcheck scan-shift scan-shift-bad scan-shift-final check-floorplan check-floorplan-bad \
 	  check-cells check-cells-bad correlation correlation-bad margins margins-bad views-check-bad \
 	  clock-slew clock-slew-bad || status=1 ; \

@@ -37,6 +37,25 @@ proc report_stage {stage} {
     [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast] \
     $cells $area [expr { [clock seconds] - $::stage_start }]]
+  report_clock_cost $stage
+}
+
+# hold buffers and mean clk arrival at the slow corner
+# the resizer names every hold buffer hold<number>
+proc report_clock_cost {stage} {
+  set hold_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
+      incr hold_buffers
+    }
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  if { [dict exists $means slow] } {
+    set arrival [format "%.1f ps" [expr { [dict get $means slow] * 1e12 }]]
+  } else {
+    set arrival "ideal"
+  }
+  puts "$stage: $hold_buffers hold buffers, mean clk arrival $arrival (slow)"
 }
 
 set stage_start [clock seconds]
@@ -130,4 +149,15 @@ proc report_latency_segments {} {
   }
   puts [format "latency segments clk slow: port to tap %.1f ps over %d registers; %d gated, tap to gate output %.1f, gate to register %.1f ps; %d ungated, tap to register %.1f ps" \
     $mean(tap) [dict get $counts tap] [dict get $counts gated] $mean(gate) $mean(gated) [dict get $counts ungated] $mean(ungated)]
+}
+
+# hold repair
+# the kit's hold buffers give the delay of several BUFx2 in one cell, but
+# their delay at SS eats setup slack, so they go only where a setup margin is
+# left after them. The ordinary buffers repair the rest.
+proc repair_hold {hold_margin setup_margin} {
+  unset_dont_use $::tech_hold_buffers
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $::tech_hold_buffers
+  repair_timing -hold -hold_margin $hold_margin
 }

@@ -42,6 +42,147 @@ set trunk_y [expr { ($band_bottom + $band_top) / 2 }]
 puts [format "cts: logic band from %.2f to %.2f um, trunk at %.2f um" \
   [ord::dbu_to_microns $band_bottom] [ord::dbu_to_microns $band_top] [ord::dbu_to_microns $trunk_y]]
 
+# clock gate copies
+# the tree builder gives each clock gate a subtree of two or more BUFx16f
+# levels and then delays every other branch to the deepest one. The two apron
+# gates drive 800 registers over 100 by 86 um and set the latency of the
+# whole clock (551 ps at most at SS in run 25, 200 ps of it below the gate),
+# and 2,158 BUFx16f took 9.9 mW of run 25's 10.6 mW clock power. So each
+# gate's registers are split by bisection into groups of at most 16 within
+# 16 um, every group but the one nearest the gate gets a copy of the gate on
+# the same enable, placed in its middle, and each gate drives its group
+# without a subtree. A gate of more than 6 registers becomes the x4 cell,
+# whose output slew into 16 registers is about 40 ps at TT.
+set gate_group_sinks 16
+set gate_group_span [ord::microns_to_dbu 16]
+set gate_small_group 6
+set gate_master [[ord::get_db] findMaster $tech_clock_gate]
+
+proc sink_middle {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc sink_groups {sinks} {
+  set points [lmap sink $sinks { concat [list $sink] [sink_middle $sink] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $::gate_group_sinks && max($dx, $dy) <= $::gate_group_span } {
+    return [list $sinks]
+  }
+  set points [lsort -integer -index [expr { $dx >= $dy ? 1 : 2 }] $points]
+  set half [expr { [llength $points] / 2 }]
+  set first [lmap point [lrange $points 0 [expr { $half - 1 }]] { lindex $point 0 }]
+  set second [lmap point [lrange $points $half end] { lindex $point 0 }]
+  return [concat [sink_groups $first] [sink_groups $second]]
+}
+
+set gate_copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set sinks {}
+  set macro_gate 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set macro_gate 1
+      }
+    }
+  }
+  if { $macro_gate || [llength $sinks] < 2 } {
+    continue
+  }
+  set groups [sink_groups $sinks]
+  if { [llength $groups] == 1 } {
+    continue
+  }
+  incr split_gates
+
+  # the gate keeps the group nearest to it
+  set gate_box [$gate getBBox]
+  set middles {}
+  set nearest 0
+  set nearest_distance -1
+  foreach group $groups {
+    set xs {}
+    set ys {}
+    foreach sink $group {
+      lassign [sink_middle $sink] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    set distance [expr { abs($x - [$gate_box xMin]) + abs($y - [$gate_box yMin]) }]
+    if { $nearest_distance < 0 || $distance < $nearest_distance } {
+      set nearest [llength $middles]
+      set nearest_distance $distance
+    }
+    lappend middles [list $x $y]
+  }
+
+  foreach group $groups middle $middles {
+    if { $middle == [lindex $middles $nearest] } {
+      continue
+    }
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
+    foreach pin {CLK ENA SE} {
+      set pin_net [[$gate findITerm $pin] getNet]
+      if { $pin_net != "NULL" } {
+        [$copy findITerm $pin] connect $pin_net
+      }
+    }
+    set copy_net [odb::dbNet_create $block clock_gate_copy_${gate_copies}_clock]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $copy setLocation {*}$middle
+    $copy setPlacementStatus PLACED
+  }
+}
+
+# gate sizes
+set direct_gates 0
+set upsized_gates 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set sinks 0
+  set macro_gate 0
+  foreach iterm [$gate_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set macro_gate 1
+      }
+    }
+  }
+  if { $macro_gate } {
+    $gate swapMaster $gate_master
+    continue
+  }
+  incr direct_gates
+  if { $sinks > $gate_small_group } {
+    $gate swapMaster $gate_master
+    incr upsized_gates
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $split_gates clock gates split, $gate_copies copies added, $upsized_gates gates upsized, $direct_gates gates drive their registers directly"
+
 # macro clock gates
 # each SRAM's clock gate drives the macro's clock pin alone. Placed by the
 # logic around it, some stood 20 to 36 um from the pin, and the gate's output
@@ -74,6 +215,46 @@ foreach inst [macro_instances] {
 detailed_placement
 puts "cts: $moved_gates macro clock gates moved beside their clock pins"
 
+# ungated register groups
+# a gate drives its registers without a buffer between, so the registers that
+# no gate drives are split into the same groups, each behind one buffer of
+# about a gate's delay. Every branch then has one cell between the tap tree
+# and the registers.
+set group_master [[ord::get_db] findMaster [lindex $tech_clock_buffers 0]]
+set register_groups 0
+foreach port {clk hclk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [$iterm isClocked] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      lappend registers $iterm
+    }
+  }
+  foreach group [sink_groups $registers] {
+    incr register_groups
+    set buffer [odb::dbInst_create $block $group_master clock_group_$register_groups]
+    set group_net [odb::dbNet_create $block clock_group_${register_groups}_clock]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $group_net
+    set xs {}
+    set ys {}
+    foreach sink $group {
+      lassign [sink_middle $sink] x y
+      lappend xs $x
+      lappend ys $y
+      $sink disconnect
+      $sink connect $group_net
+    }
+    $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $register_groups ungated register groups behind a buffer each"
+
 # trunk
 # the clock enters on the west edge, where a root buffer drives the trunk
 # along the middle of the band to the cluster taps. Each tap sits in the middle
@@ -101,21 +282,40 @@ set taps {}
 for {set tap 0} {$tap < $clock_taps} {incr tap} {
   set x0 [expr { [$core xMin] + $tap * $strip }]
   set x1 [expr { $x0 + $strip }]
-  lappend taps [list $x0 $x1 [trunk_buffer clock_tap_$tap $trunk_net [expr { $x0 + $strip / 2 }]]]
+  set tap_net [trunk_buffer clock_tap_$tap $trunk_net [expr { $x0 + $strip / 2 }]]
+  set macro_net [trunk_buffer clock_macro_tap_$tap $tap_net [expr { $x0 + $strip / 2 + 2 * [$trunk_master getWidth] }]]
+  lappend taps [list $x0 $x1 $tap_net $macro_net]
 }
 
-# every register and clock gate on clk moves to the tap of its strip
+# every clock gate and group buffer on clk moves to the tap of its strip
+# the macro gates take a buffer of their own below the tap, with no tree
+# under it, so that a macro is clocked a little ahead of the registers
+# around it: on the tap's tree they stood 200 ps later than the registers at
+# SS, and the gate drives the macro's 25 fF clock pin
 foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   foreach tap $taps {
-    lassign $tap x0 x1 tap_net
+    lassign $tap x0 x1 tap_net macro_net
     if { $x < $x1 || $tap == [lindex $taps end] } {
       break
     }
   }
+  set macro_gate 0
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { [[[$load getInst] getMaster] isBlock] } {
+        set macro_gate 1
+      }
+    }
+  }
   $iterm disconnect
-  $iterm connect $tap_net
+  if { $macro_gate } {
+    $iterm connect $macro_net
+  } else {
+    $iterm connect $tap_net
+  }
 }
 foreach tap $taps {
   lassign $tap x0 x1 tap_net
@@ -138,10 +338,15 @@ foreach layer_name [lrange $tech_signal_layers 3 end] {
 create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
 
 # tree below the taps
-# every macro clock pin is the only load of the clock gate in its wrapper, so
-# the tree builder puts no macro on a tree of its own, and the gates hang on the
-# taps like every other clock gate
+# the tree builder buffers the trunk and builds a tree below each tap and
+# below hclk, and nothing below a gate or a group buffer, so that every
+# register sits one cell below a leaf of those trees
+set tree_nets [list [$trunk_net getName] [[[$block findBTerm hclk] getNet] getName]]
+foreach tap $taps {
+  lappend tree_nets [[lindex $tap 2] getName]
+}
 clock_tree_synthesis \
+  -clk_nets $tree_nets \
   -buf_list $tech_clock_buffers \
   -root_buf $tech_clock_root_buffer \
   -sink_clustering_enable \
@@ -247,7 +452,7 @@ set cts_setup_margin 65
 set cts_hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin $cts_setup_margin
 # the tree and repair cells are mirrored at the start of the global route
 # stage (flow/groute.tcl)
 detailed_placement

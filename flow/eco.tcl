@@ -119,7 +119,7 @@ repair_design -slew_margin $eco_slew_margin
 # database no longer matches (RSZ-0074 on run 13), so setup is repaired by
 # sizing, threshold swaps and pin swaps alone
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin $eco_setup_margin
 
 # legal placement
 # the cells that the repair left alone are locked, so that only new and

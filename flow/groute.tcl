@@ -46,7 +46,7 @@ set groute_hold_margin 10
 set groute_slew_margin 10
 repair_design -slew_margin $groute_slew_margin
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_hold $groute_hold_margin $groute_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/5_1_groute_congestion_repair.rpt

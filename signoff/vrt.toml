@@ -85,3 +85,12 @@ reason = "the slave tells an address phase by htrans[1] alone, and no register f
 what = "constant_output"
 names = ["hrdata[27]", "hrdata[29]", "hrdata[31]"]
 reason = "no register field lies above bit 26, and the ID value has 0 in bits 27, 29 and 31"
+
+# power at the workload rate
+[[goal]]
+figure = "power_mw"
+max = 85.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.0
