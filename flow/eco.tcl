@@ -115,6 +115,48 @@ set eco_slew_margin 10
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
 
+# loads still over the slew limit
+# repair_design leaves a net whose driver is already the largest buffer and
+# whose far loads read just over the limit once routed (four scan enable pins
+# of clock gate copies at 320.1 ps on run 27's detailed route, behind one
+# BUFx16f with 47 loads), so such loads get a buffer of their own
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set slew_report [sta::redirect_string_end]
+set far_loads [dict create]
+foreach line [split $slew_report \n] {
+  if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+    set pin [get_pins $pin_name]
+    if { [get_property $pin direction] == "input" } {
+      dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+set far_master [[ord::get_db] findMaster [lindex $tech_clock_buffers 1]]
+set far_index 0
+dict for {net_name pins} $far_loads {
+  incr far_index
+  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $far_master eco_round${round}_far_$far_index]
+  set far_net [odb::dbNet_create $block eco_round${round}_far_${far_index}_net]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+puts "eco: round $round: [dict size $far_loads] nets with loads over the slew limit after repair_design took a buffer for them"
+
 # buffering needs a tree of global routes for each net, which the routed
 # database no longer matches (RSZ-0074 on run 13), so setup is repaired by
 # sizing, threshold swaps and pin swaps alone
