@@ -680,50 +680,62 @@ Clock tree
 ----------
 
 The clock enters on the west edge, where a root buffer drives a trunk along the middle of the
-logic band. The trunk ends in eight taps, each in the middle of an equal strip of the core,
-and every register and clock gate of ``clk`` hangs on the tap of its strip. The tree builder
-buffers the trunk and builds the tree below each tap, with wires estimated on M5 and M6, the
-layers that the tree uses. The trunk nets take a rule of double spacing at the default width of
-each layer. Double width gave widths that the deck allows on no layer from M4 to M7. Each
-macro's clock pin is the only load of the clock gate in its wrapper, so the macros hang on the
-register tree through their gates and get no tree of their own. Before the tree is built, each
-of these gates is moved beside its macro's clock pin, outside the halo. When they were placed by
-the logic around them, some were 20 to 36 um from the pin, and their output slew exceeded the
-gate's 320 ps limit at the slow corner.
+logic band. The trunk ends in eight taps, each in the middle of an equal strip of the core.
+The tree builder buffers the trunk as one net, so that every tap is reached through the same
+number of buffers, and builds a tree below each tap and below ``hclk``, with wires estimated
+on M5 and M6, the layers that the tree uses. It builds nothing below a clock gate. The trunk
+nets take a rule of double spacing at the default width of each layer. Double width gave
+widths that the deck allows on no layer from M4 to M7.
 
-Most flops sit behind one of the 293 clock gates, in groups of 1 to 800. The tree builder
-balances the gated branches against the ungated ones with delay buffers, which puts the mean
-arrival at about 510 ps at the slow corner with 95% of the registers within 26 ps of it. The
-scan chains take each gated group whole, so that a shift path between neighbours sees only
-the skew inside one branch.
+Every register is one cell below a leaf of a tap tree. The registers of each clock gate are
+split by bisection into groups of at most 16 within 16 um, by their placed positions. The
+gate keeps the group nearest to it, and every other group gets a copy of the gate on the
+same enable and test enable, placed in the middle of the group. A gate then drives its group
+directly, as ``ICGx4`` where the group has more than 6 registers and as the RTL's ``ICGx1``
+otherwise. These sizes were set from the library's slew tables without the group's wire, and
+they fall short: in run 27, 63 register clock pins read over 60 ps at TT once routed, up to 74
+ps behind an ``ICGx4`` with 16 registers and 143.7 ps behind an ``ICGx1`` with 6. The ungated registers of each
+clock are split into the same groups, each behind one ``BUFx4`` of about a gate's delay. The
+293 gates of the RTL become 1,463, and 135 group buffers take the 887 ungated registers of
+``clk``. The tap trees then reach about 1,600 gate and buffer inputs in place of some 13,000
+register pins, and no branch needs delay buffers for balance.
 
-The builder places each leaf buffer at the centre of its sub-region of the tree and then
-legalises it. Where that centre falls in a macro row, the buffer is placed in a channel, and in
-run 14 some leaf buffers were 50 to 80 um from a compact group of registers. Once routed, those
-leaf nets exceeded the clock pin slew limit of 60 ps at TT. Each buffer whose loads are all
-register or gate clock pins is therefore moved to the middle of its loads, together with the
-dummy loads that the builder hung on it for balance, before the tree is legalised and timed.
+This replaced a tree in which the builder gave each gate a subtree of its own and delayed
+every other branch to the deepest one. The two scatter apron gates drive 800 registers each
+over 100 by 86 um, and their subtrees, 200 ps below the gate, set the latency of the whole
+clock. In run 25 the mean arrival at SS was 475 ps, and 2,158 ``BUFx16f`` with 293 balancing
+delay buffers took 9.9 mW of the 10.6 mW of clock power. The record of the change is in
+``runs/17-release-1.2.rst``.
+
+Each macro's clock pin (25 fF) is the only load of the clock gate in its wrapper. These
+gates become ``ICGx4``, are moved beside their macro's clock pin, outside the halo, and hang
+on a buffer of their own below each tap, with no tree under it. On the tap's tree they stood
+200 ps after the registers at SS, behind the leaf wires into the macro rows.
+
+Each tree buffer whose loads are all register or gate clock pins is moved to the middle of its
+loads, together with the dummy loads that the builder hung on it, before the tree is legalised
+and timed. In run 14 the builder had left some leaf buffers 50 to 80 um from a compact group
+of registers, and once routed those nets exceeded the clock pin slew limit of 60 ps at TT.
 ``make clock-slew`` checks the register clock pins against 60 ps at TT on the wires of the
 tree, global route and detailed route stages.
 
 The port budgets count from the mean arrival. After the tree, ``flow/port_skew.tcl`` moves
-any port register that is clocked more than 20 ps after the mean one buffer up its branch,
-and moves a clock gate instead where all of its loads are such registers. One move gains 20 to
-35 ps, and a register behind the delay buffers of an ungated branch needs more than three moves.
-The step therefore runs up to six rounds and measures the arrivals after the last one. A
-moved register can sit far from the buffer that now drives it, and the estimate gives that
-net the signal wire values (Wire estimates). On run 17's tree a register hung 80 um from
-its new buffer read 92.6 ps of clock slew at TT on the estimate and 45.8 ps once routed.
-Each buffer that takes a moved register is therefore moved to the middle of its loads. The
-constraints are read again ahead of the step, once the tree's wires are estimated, and
-timing and hold are repaired at both corners after it.
+any port register that is clocked more than 20 ps after the mean one cell up its branch, and
+moves a clock gate instead where all of its loads are such registers. The step runs up to six
+rounds and measures the arrivals after the last one. Each buffer that takes a moved register
+is moved to the middle of its loads. The constraints are read again ahead of the step, once
+the tree's wires are estimated, and timing and hold are repaired at both corners after it.
 
-In run 14 the mean arrival at the slow corner was split into 244 ps from the port to the
-taps, then 189 ps from the tap to the gate output and 88 ps from the gate to the register
-for the 11,999 gated registers, and 274 ps from the tap for the 887 ungated ones. The stage
-prints this split (``report_latency_segments``). The trunk cannot be shortened by driving it
-from the middle of the band, because the port is on the west edge and the farthest tap stays
-about 310 um of wire away either way.
+Each stage from the tree on prints the mean arrival at SS and the number of hold buffers, and
+the tree stage prints the mean arrival split into the port to the taps, the tap to the gate
+output and the gate to the register, and for ungated registers the tap to the register
+(``report_latency_segments``).
+
+Hold repair first uses the kit's hold buffers ``HB1xp67`` to ``HB4xp67``, which give the delay
+of several ``BUFx2`` in one cell, on the paths where the stage's setup margin is left after
+them, and then ``BUFx2`` on the rest. The hold buffers stay on the don't-use list outside that
+step, as fractional drives. Where the scan chains pass from one gate's group to another's, a
+shift path sees the skew between two leaves of a tap tree, which the same repair covers.
 
 Technology set-up
 -----------------
@@ -750,8 +762,10 @@ kit's RC settings are read from the kit directly.
                        scan flops and clock gates, which only scan insertion and the
                        RTL place; ``DFFHQx4``, which has no scan twin (249 cells)
    clock tree          ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` in LVT, the
-                       last also the root buffer
-   hold fixing         ``BUFx2`` in LVT and RVT and ``BUFx3`` in RVT
+                       last also the root buffer; ``ICGx4`` in LVT for a gate of more
+                       than 6 registers and for the macro gates
+   hold fixing         ``HB1xp67`` to ``HB4xp67`` in LVT and RVT, allowed only while hold
+                       is repaired
    tie                 ``TIEHIx1`` and ``TIELOx1`` in LVT
    tap                 ``TAPCELL`` in LVT
    fill                ``DECAPx10`` to ``DECAPx1`` and the fillers, all thresholds
@@ -867,17 +881,22 @@ with extracted wires, before the ECO round.
                        earlier than its registers (below). Run 17 lost 111.7 ps at 95%
                        (267.9 ps at most, at a scatter apron gate), so the margin is that
                        loss with about 10% in hand. Runs 21 and 25 lost 111.4 ps (97.8% covered).
+                       In run 27, 284 of the tree's 1,000 worst endpoints are the enables
+                       of gate copies that the tree adds, which placement does not have;
+                       the others lost 68.9 ps.
    clock tree   65 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 17 lost 59.0 ps at
                        95% (68.2 ps at most, on the fill stage's ``half_beat``
                        registers), and the margin is that loss with about 10% in hand.
-                       Run 21 lost 59.0 ps (98.9% covered), run 25 55.6 ps (99.9%).
+                       Run 21 lost 59.0 ps (98.9% covered), run 25 55.6 ps (99.9%),
+                       run 27, on the split gates, 46.9 ps (100%).
    global route 40 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
                        40 ps, run 21 lost 41.5 ps (93.8% covered, 57.4 ps at most) and
                        run 25 45.1 ps (93.7%, 65.6 ps at most), which is short. The loss rose with the margin, so it is left to the
-                       estimate rather than to a larger margin.
+                       estimate rather than to a larger margin. Run 27 lost 27.9 ps
+                       (97.6%).
    ============ ====== =================================================================
 
 The margins are run 17's losses with about 10% in hand from run 20 on
@@ -921,7 +940,7 @@ The repair takes slew first, with 10% in hand as at global route, because the de
 can take a long net past the limit that the estimate kept it within (a 104 um scan hop at
 331.9 ps against 320 ps on run 17's extraction). It then repairs setup by sizing, threshold
 swaps and pin swaps (buffering for setup needs a tree of global routes for each net, which
-the routed database no longer matches), and hold with delay buffers to 5 ps, hold in shift
+the routed database no longer matches), and hold to 5 ps (Clock tree gives the cells), hold in shift
 on ``rst_n`` included. The 5 ps keep the route's change to the repaired paths in hand, so
 that one round is normally enough. Every cell that the repair left alone is locked while the
 new and resized cells are legalised.
@@ -939,7 +958,10 @@ markers in 23 minutes, and the second round's check passed with +28.1 ps and +5.
 incremental route
 that ends with a router marker, an unrouted net or a pin without an access point (DRT-1231,
 which stops the router after its first pass) leaves a note, and the next round routes every
-net again from its guides. The earlier round
+net again from its guides. On trial 20b the incremental route of the second round stopped
+with DRT-1231 (2 access errors, 72 unrouted nets). The third round then routed all 70,350
+nets again with 0 markers in 95 minutes at 4 threads, and the fourth round's check passed
+with setup +36.7 ps and hold +3.9 ps. The earlier round
 routed all 70,133 nets again, took about an hour, and on the same database took a 94 um scan
 hop from 215.8 ps to 336.7 ps, over the slew limit, without seeing it. Given that earlier
 result as a round's input, the check reports the slew violation and the round repairs it

@@ -74,6 +74,20 @@ decided something is named in the last column.
    25    6230e89    ECO round      +28.1     0          +5.0     0          0     10,380     ``16-release-1.1.rst``
    v1.1  c70e475    sign-off       +28.1     0          +5.0     0          0     10,380     ``16-release-1.1.rst``
    26    6230e89    finish         +28.1     0          +5.0     0          0     10,380     ``16-release-1.1.rst``
+   25a   8f4866c*   clock tree     +12.2     0          +8.8     --         --    9,986      ``17-release-1.2.rst``
+   25b   8f4866c*   clock tree     -44.1     -52.6      +9.1     --         --    9,889      ``17-release-1.2.rst``
+   25c   8f4866c*   clock tree     +5.3      0          +8.8     --         --    10,204     ``17-release-1.2.rst``
+   25d   8f4866c*   clock tree     +50.2     0          +9.4     --         --    10,393     ``17-release-1.2.rst``
+   25d   8f4866c*   global route   +14.7     0          +1.7     0          --    10,412     ``17-release-1.2.rst``
+   25e   8f4866c*   clock tree     +41.5     0          +8.9     --         --    10,177     ``17-release-1.2.rst``
+   25f   8f4866c*   clock tree     +43.0     0          +8.7     --         --    10,725     ``17-release-1.2.rst``
+   25j   8f4866c    clock tree     +68.3     0          +8.8     --         --    10,068     ``17-release-1.2.rst``
+   20b   ab09491    ECO round      +36.7     0          +3.9     --         0     10,381     ``17-release-1.2.rst``
+   27    8f4866c    clock tree     +68.3     0          +8.8     --         --    10,068     ``17-release-1.2.rst``
+   27    8f4866c    global route   +35.7     0          +5.7     0          --    10,114     ``17-release-1.2.rst``
+   27    8f4866c    detailed route +10.7     0          -8.7     0          0     10,114     ``17-release-1.2.rst``
+   27    9cc56bc    ECO round      +10.7     0          +5.5     0          0     10,117     ``17-release-1.2.rst``
+   27    9cc56bc    sign-off       +10.7     0          +5.5     0          0     10,117     ``17-release-1.2.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -108,7 +122,47 @@ the new ECO round on run 20's detailed route database and on the old round's res
 its full route to free memory for run 25. Run 25 is the release run: ``make signoff`` from a
 clean checkout of 6230e89, which stopped at the view check and went on in the same folder at
 c70e475 without rebuilding a stage. Its ``v1.1`` row is the sign-off command's. Run 26 built
-6230e89 to the finish beside it, with every database identical to run 25's.
+6230e89 to the finish beside it, with every database identical to run 25's. Trials 25a to 25j
+ran the tree stage from run 25's placed database at 3 threads with the changes that led to
+8f4866c (a star marks a trial whose tree differs from that commit's), and trial 25d also the
+global route. Row 20b is trial 20b run to its end: the fourth round's check on the full route
+of the third. Run 27 is ``make signoff`` from a clean checkout of 8f4866c, which stopped in the
+ECO round and went on in the same folder at 9cc56bc, rebuilding the ECO round and every later
+step and no earlier stage. Its sign-off row is the sign-off command's run of ``make signoff``
+with ``--record``, which fails ``clocks`` on the clock pin slew at TT. The setup slack of
+v1.1 was +28.1 ps and that of run 27 is +10.7 ps, so the recovery spent 17.4 ps of it. The
+clock cost of each run from 25 on is in the table below.
+
+Clock cost
+----------
+
+Mean ``clk`` arrival at the registers at SS, hold buffers in the database and the clock
+network's power at the workload rate. The flow prints the first two at the end of every stage
+from the tree on. Trials give the mean before the tree stage's repair and the power of the
+stage's estimate; the sign-off command gives the power of a sign-off row.
+
+.. table::
+
+   ===== ============== ============ ============ ============
+   run   stage          mean arrival hold buffers clock power
+   ===== ============== ============ ============ ============
+   25    clock tree     483.6 ps     6,310        10.60 mW
+   25    global route   --           6,943        --
+   v1.1  sign-off       475.1 ps     6,997        10.60 mW
+   25a   clock tree     531.3 ps     2,993        8.09 mW
+   25b   clock tree     586.2 ps     3,206        6.46 mW
+   25c   clock tree     483.6 ps     3,291        10.60 mW
+   25d   clock tree     437.8 ps     2,826        12.42 mW
+   25d   global route   469.2 ps     2,961        --
+   25e   clock tree     485.2 ps     3,291        9.77 mW
+   25f   clock tree     442.9 ps     3,377        14.75 mW
+   25j   clock tree     364.0 ps     5,078        8.33 mW
+   27    clock tree     364.0 ps     5,078        --
+   27    global route   374.9 ps     5,432        --
+   27    detailed route 335.7 ps     5,432        --
+   27    ECO round      335.7 ps     5,439        --
+   27    sign-off       335.7 ps     5,439        8.45 mW
+   ===== ============== ============ ============ ============
 
 Correlation and margins
 -----------------------
@@ -132,4 +186,10 @@ margin. Run 13 had no layer fit.
    20    72.4%        +7.6% (M7)  111.4 against 120  59.0 against 65    44.6 against 40
    21    83.7%        +1.6% (M2)  111.4 against 120  59.0 against 65    41.5 against 40
    v1.1  83.7%        +2.6% (M7)  111.4 against 120  55.6 against 65    45.1 against 40
+   27    88.5%        +22.4% (M7) see note           46.9 against 65    27.9 against 40
    ===== ============ =========== ================== ================== ==================
+
+In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
+that the tree stage adds, which the placement stage does not have, so ``make margins`` fails
+the placement margin. The other endpoints lost 68.9 ps at 95% against 120 ps. The M7 figure
+of run 27 is 433 against 354 fF, 0.35% of the block's wire capacitance.
