@@ -77,7 +77,7 @@ $(eval $(call openroad_stage,2_2_pins,flow/pins.tcl flow/interface.tcl doc/inter
 $(eval $(call openroad_stage,2_3_macros,flow/macros.tcl,$(BUILD)/2_2_pins.odb,,macros))
 $(eval $(call openroad_stage,2_4_pdn,flow/pdn.tcl,$(BUILD)/2_3_macros.odb,,pdn))
 $(eval $(call openroad_stage,3_1_scan,flow/scan.tcl $(wildcard flow/scan_swap.tcl),$(BUILD)/2_4_pdn.odb,$(wildcard flow/scan_swap.tcl),scan))
-$(eval $(call openroad_stage,3_2_gplace,flow/gplace.tcl flow/layer_rc.tcl $(SYNTH_SDC) $(wildcard flow/scan_stitch.tcl),$(BUILD)/3_1_scan.odb,$(SYNTH_SDC) $(wildcard flow/scan_stitch.tcl),gplace))
+$(eval $(call openroad_stage,3_2_gplace,flow/gplace.tcl flow/clock_groups.tcl flow/clock_cells.tcl flow/layer_rc.tcl $(SYNTH_SDC) $(wildcard flow/scan_stitch.tcl),$(BUILD)/3_1_scan.odb,$(SYNTH_SDC) $(wildcard flow/scan_stitch.tcl),gplace))
 $(eval $(call openroad_stage,3_place,flow/place.tcl flow/endpoints.tcl flow/layer_rc.tcl $(SYNTH_SDC) $(FUNC_SDC),$(BUILD)/3_2_gplace.odb,$(SYNTH_SDC),place))
 
 export SYNTH_SDC

@@ -687,18 +687,29 @@ on M5 and M6, the layers that the tree uses. It builds nothing below a clock gat
 nets take a rule of double spacing at the default width of each layer. Double width gave
 widths that the deck allows on no layer from M4 to M7.
 
-Every register is one cell below a leaf of a tap tree. The registers of each clock gate are
-split by bisection into groups of at most 16 within 16 um, by their placed positions. The
-gate keeps the group nearest to it, and every other group gets a copy of the gate on the
-same enable and test enable, placed in the middle of the group. A gate then drives its group
-directly, as ``ICGx4`` where the group has more than 6 registers and as the RTL's ``ICGx1``
-otherwise. These sizes were set from the library's slew tables without the group's wire, and
-they fall short: in run 27, 63 register clock pins read over 60 ps at TT once routed, up to 74
-ps behind an ``ICGx4`` with 16 registers and 143.7 ps behind an ``ICGx1`` with 6. The ungated registers of each
-clock are split into the same groups, each behind one ``BUFx4`` of about a gate's delay. The
-293 gates of the RTL become 1,463, and 135 group buffers take the 887 ungated registers of
-``clk``. The tap trees then reach about 1,600 gate and buffer inputs in place of some 13,000
-register pins, and no branch needs delay buffers for balance.
+Every register is one cell below a leaf of a tap tree. The split is made in the placement
+stage, after global placement and before the scan chains are stitched
+(``flow/clock_groups.tcl``). The registers of each clock gate are split by bisection into
+groups of at most 16 within 16 um, by their placed positions. Every group gets a gate on the
+same enable and test enable, placed in the middle of the group: the RTL's gate takes the group
+nearest to it and each other group a copy. A gate of more than 6 registers becomes ``ICGx4``,
+a smaller one stays the RTL's ``ICGx1``. The ungated registers of each clock are split into the
+same groups, each behind one ``BUFx4`` of about a gate's delay. The 293 gates of the RTL become
+about 1,480, and about 135 group buffers take the 887 ungated registers of ``clk``. The tap
+trees then reach about 1,600 gate and buffer inputs in place of some 13,000 register pins, and
+no branch needs delay buffers for balance.
+
+Because the groups exist before stitching, each chain takes a group whole before it moves to
+the next, so a shift path crosses between two branches of the tree only at a group border.
+The placement stage times and repairs the copies' enables with the rest of the logic.
+
+The sizes above are set from the register count alone. The tree stage therefore measures every
+register clock pin at TT on its own estimated wires, in a separate session with the typical
+libraries (``flow/clock_slew.tcl``). Each gate or group buffer with a pin over 50 ps takes the
+next size (``ICGx1`` to ``ICGx5``, ``BUFx4`` to ``BUFx12``) or, at the largest, splits its group
+in two, and the measurement is repeated. The stage stops if a pin is still over after four
+rounds. The 10 ps below sign-off's limit of 60 ps is the largest amount by which extraction read
+above the tree's estimate on run 27's 13,039 pins (10.2 ps).
 
 This replaced a tree in which the builder gave each gate a subtree of its own and delayed
 every other branch to the deepest one. The two scatter apron gates drive 800 registers each
@@ -708,9 +719,14 @@ delay buffers took 9.9 mW of the 10.6 mW of clock power. The record of the chang
 ``runs/17-release-1.2.rst``.
 
 Each macro's clock pin (25 fF) is the only load of the clock gate in its wrapper. These
-gates become ``ICGx4``, are moved beside their macro's clock pin, outside the halo, and hang
-on a buffer of their own below each tap, with no tree under it. On the tap's tree they stood
-200 ps after the registers at SS, behind the leaf wires into the macro rows.
+gates become ``ICGx4``, are moved beside their macro's clock pin, outside the halo, and join
+the output of their strip's tap once the tap's tree is built, so that a macro is clocked two
+to three buffer delays ahead of the registers around it. The macro's view asks for 50 ps of
+hold on every input at every corner, and the earlier clock meets it without hold buffers.
+Hung on the tap's tree, the macros stood 200 ps after the registers at SS (run 14). Behind a
+buffer of their own on the tap net, the tree builder took that buffer as a sink and the macros
+stood 69 ps after the launching registers at FF, with about 1,300 hold buffers on their inputs
+and on the inverters before them (run 27).
 
 Each tree buffer whose loads are all register or gate clock pins is moved to the middle of its
 loads, together with the dummy loads that the builder hung on it, before the tree is legalised
@@ -928,7 +944,12 @@ of ``flow/eco.tcl``, each in a session of its own. A round extracts the database
    router markers                 none
    ============================== =======================================================
 
-A database that passes is the stage's result. Otherwise the round repairs on that
+A database that passes is the stage's result, once its SLVT cells with setup slack to spare
+have taken the LVT master of the same function and size. A swap is kept where the cell's
+worst setup slack at the slow corner stays at least 10 ps, about the worst slack that the
+repairs left in run 27, and the check above still passes. Clock buffers, clock gates and
+other cells that drive the clock tree keep their masters. The footprints and pins match, so
+the wires and their extraction still hold. Otherwise the round repairs on that
 extraction, routes, saves its result and extracts it for the next round to check. A check
 that still misses after three rounds of repair stops the stage. A session extracts only after
 its save and routes nothing after it, because extraction leaves the wires in memory broken

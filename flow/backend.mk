@@ -1,13 +1,13 @@
 BACKEND_INPUTS := flow/corners.tcl flow/endpoints.tcl flow/layer_rc.tcl $(SYNTH_SDC) $(FUNC_SDC)
 
-$(eval $(call openroad_stage,4_cts,flow/cts.tcl flow/port_skew.tcl $(BACKEND_INPUTS),$(BUILD)/3_place.odb,,cts))
+$(eval $(call openroad_stage,4_cts,flow/cts.tcl flow/clock_cells.tcl flow/clock_slew.tcl flow/port_skew.tcl $(BACKEND_INPUTS),$(BUILD)/3_place.odb,,cts))
 $(eval $(call openroad_stage,5_1_groute,flow/groute.tcl $(BACKEND_INPUTS),$(BUILD)/4_cts.odb,,groute))
 $(eval $(call openroad_stage,5_2_droute,flow/droute.tcl $(BACKEND_INPUTS),$(BUILD)/5_1_groute.odb,,droute))
 # ECO rounds
 # flow/eco.tcl runs one round a session: it takes its input as the result when
 # that passes its check, repairs and routes it otherwise, and stops the stage
 # when its last round still misses
-$(eval $(call stage_hash,5_3_eco,$(STAGE_COMMON) flow/eco.tcl $(BACKEND_INPUTS) $(BUILD)/5_2_droute.odb,,$(BUILD)/5_2_droute.odb $(TECH_DIR)/technology.tcl))
+$(eval $(call stage_hash,5_3_eco,$(STAGE_COMMON) flow/eco.tcl flow/leakage_recovery.tcl $(BACKEND_INPUTS) $(BUILD)/5_2_droute.odb,,$(BUILD)/5_2_droute.odb $(TECH_DIR)/technology.tcl))
 $(BUILD)/5_3_eco.odb: $(HASH_DIR)/5_3_eco.sha | $(BUILD)/5_2_droute.odb
 	rm -f $@ $(BUILD)/5_3_eco_round* $(BUILD)/5_3_eco.log
 	for round in 1 2 3 4 5 ; do \

@@ -42,6 +42,18 @@ foreach entry [lrange $pins 0 19] {
   set driver [get_full_name [get_pins -of_objects $net -filter "direction == output"]]
   puts [format "  %6.1f ps  %s  net %s  driver %s" $slew $name [get_full_name $net] $driver]
 }
+# every pin with its driver, for the tree stage's sizing
+if { [info exists ::env(CLOCK_SLEW_PINS)] } {
+  set stream [open $::env(CLOCK_SLEW_PINS) w]
+  foreach entry $pins {
+    lassign $entry slew name pin
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver_name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    puts $stream [format "%.2f %s %s" $slew $name $driver_name]
+  }
+  close $stream
+}
+
 if { $over > 0 } {
   puts "clock slew: FAIL"
   exit 1

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/clock_cells.tcl
 
 load_corners $::env(BUILD)/3_place.odb
 set block [ord::get_db_block]
@@ -42,147 +43,6 @@ set trunk_y [expr { ($band_bottom + $band_top) / 2 }]
 puts [format "cts: logic band from %.2f to %.2f um, trunk at %.2f um" \
   [ord::dbu_to_microns $band_bottom] [ord::dbu_to_microns $band_top] [ord::dbu_to_microns $trunk_y]]
 
-# clock gate copies
-# the tree builder gives each clock gate a subtree of two or more BUFx16f
-# levels and then delays every other branch to the deepest one. The two apron
-# gates drive 800 registers over 100 by 86 um and set the latency of the
-# whole clock (551 ps at most at SS in run 25, 200 ps of it below the gate),
-# and 2,158 BUFx16f took 9.9 mW of run 25's 10.6 mW clock power. So each
-# gate's registers are split by bisection into groups of at most 16 within
-# 16 um, every group but the one nearest the gate gets a copy of the gate on
-# the same enable, placed in its middle, and each gate drives its group
-# without a subtree. A gate of more than 6 registers becomes the x4 cell,
-# whose output slew into 16 registers is about 40 ps at TT.
-set gate_group_sinks 16
-set gate_group_span [ord::microns_to_dbu 16]
-set gate_small_group 6
-set gate_master [[ord::get_db] findMaster $tech_clock_gate]
-
-proc sink_middle {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc sink_groups {sinks} {
-  set points [lmap sink $sinks { concat [list $sink] [sink_middle $sink] }]
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] <= $::gate_group_sinks && max($dx, $dy) <= $::gate_group_span } {
-    return [list $sinks]
-  }
-  set points [lsort -integer -index [expr { $dx >= $dy ? 1 : 2 }] $points]
-  set half [expr { [llength $points] / 2 }]
-  set first [lmap point [lrange $points 0 [expr { $half - 1 }]] { lindex $point 0 }]
-  set second [lmap point [lrange $points $half end] { lindex $point 0 }]
-  return [concat [sink_groups $first] [sink_groups $second]]
-}
-
-set gate_copies 0
-set split_gates 0
-foreach gate [$block getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] } {
-    continue
-  }
-  set sinks {}
-  set macro_gate 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend sinks $iterm
-      if { [[[$iterm getInst] getMaster] isBlock] } {
-        set macro_gate 1
-      }
-    }
-  }
-  if { $macro_gate || [llength $sinks] < 2 } {
-    continue
-  }
-  set groups [sink_groups $sinks]
-  if { [llength $groups] == 1 } {
-    continue
-  }
-  incr split_gates
-
-  # the gate keeps the group nearest to it
-  set gate_box [$gate getBBox]
-  set middles {}
-  set nearest 0
-  set nearest_distance -1
-  foreach group $groups {
-    set xs {}
-    set ys {}
-    foreach sink $group {
-      lassign [sink_middle $sink] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-    set distance [expr { abs($x - [$gate_box xMin]) + abs($y - [$gate_box yMin]) }]
-    if { $nearest_distance < 0 || $distance < $nearest_distance } {
-      set nearest [llength $middles]
-      set nearest_distance $distance
-    }
-    lappend middles [list $x $y]
-  }
-
-  foreach group $groups middle $middles {
-    if { $middle == [lindex $middles $nearest] } {
-      continue
-    }
-    incr gate_copies
-    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
-    foreach pin {CLK ENA SE} {
-      set pin_net [[$gate findITerm $pin] getNet]
-      if { $pin_net != "NULL" } {
-        [$copy findITerm $pin] connect $pin_net
-      }
-    }
-    set copy_net [odb::dbNet_create $block clock_gate_copy_${gate_copies}_clock]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
-    foreach sink $group {
-      $sink disconnect
-      $sink connect $copy_net
-    }
-    $copy setLocation {*}$middle
-    $copy setPlacementStatus PLACED
-  }
-}
-
-# gate sizes
-set direct_gates 0
-set upsized_gates 0
-foreach gate [$block getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] } {
-    continue
-  }
-  set gate_net [[$gate findITerm GCLK] getNet]
-  set sinks 0
-  set macro_gate 0
-  foreach iterm [$gate_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr sinks
-      if { [[[$iterm getInst] getMaster] isBlock] } {
-        set macro_gate 1
-      }
-    }
-  }
-  if { $macro_gate } {
-    $gate swapMaster $gate_master
-    continue
-  }
-  incr direct_gates
-  if { $sinks > $gate_small_group } {
-    $gate swapMaster $gate_master
-    incr upsized_gates
-  }
-}
-global_connect
-detailed_placement
-puts "cts: $split_gates clock gates split, $gate_copies copies added, $upsized_gates gates upsized, $direct_gates gates drive their registers directly"
-
 # macro clock gates
 # each SRAM's clock gate drives the macro's clock pin alone. Placed by the
 # logic around it, some stood 20 to 36 um from the pin, and the gate's output
@@ -215,46 +75,6 @@ foreach inst [macro_instances] {
 detailed_placement
 puts "cts: $moved_gates macro clock gates moved beside their clock pins"
 
-# ungated register groups
-# a gate drives its registers without a buffer between, so the registers that
-# no gate drives are split into the same groups, each behind one buffer of
-# about a gate's delay. Every branch then has one cell between the tap tree
-# and the registers.
-set group_master [[ord::get_db] findMaster [lindex $tech_clock_buffers 0]]
-set register_groups 0
-foreach port {clk hclk} {
-  set port_net [[$block findBTerm $port] getNet]
-  set registers {}
-  foreach iterm [$port_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$iterm isInputSignal] && [$iterm isClocked] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
-      lappend registers $iterm
-    }
-  }
-  foreach group [sink_groups $registers] {
-    incr register_groups
-    set buffer [odb::dbInst_create $block $group_master clock_group_$register_groups]
-    set group_net [odb::dbNet_create $block clock_group_${register_groups}_clock]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $group_net
-    set xs {}
-    set ys {}
-    foreach sink $group {
-      lassign [sink_middle $sink] x y
-      lappend xs $x
-      lappend ys $y
-      $sink disconnect
-      $sink connect $group_net
-    }
-    $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-    $buffer setPlacementStatus PLACED
-  }
-}
-global_connect
-detailed_placement
-puts "cts: $register_groups ungated register groups behind a buffer each"
-
 # trunk
 # the clock enters on the west edge, where a root buffer drives the trunk
 # along the middle of the band to the cluster taps. Each tap sits in the middle
@@ -283,21 +103,24 @@ for {set tap 0} {$tap < $clock_taps} {incr tap} {
   set x0 [expr { [$core xMin] + $tap * $strip }]
   set x1 [expr { $x0 + $strip }]
   set tap_net [trunk_buffer clock_tap_$tap $trunk_net [expr { $x0 + $strip / 2 }]]
-  set macro_net [trunk_buffer clock_macro_tap_$tap $tap_net [expr { $x0 + $strip / 2 + 2 * [$trunk_master getWidth] }]]
-  lappend taps [list $x0 $x1 $tap_net $macro_net]
+  lappend taps [list $x0 $x1 $tap_net]
 }
 
 # every clock gate and group buffer on clk moves to the tap of its strip
-# the macro gates take a buffer of their own below the tap, with no tree
-# under it, so that a macro is clocked a little ahead of the registers
-# around it: on the tap's tree they stood 200 ps later than the registers at
-# SS, and the gate drives the macro's 25 fF clock pin
+# the macro gates join the tap's output once its tree is built, so that a
+# macro is clocked ahead of the registers around it and its 50 ps hold time
+# is met without hold buffers. Hung on the tap's tree they stood 200 ps after
+# the registers at SS (run 14). Behind a buffer of their own on the tap net,
+# the tree builder took that buffer as a sink, and the macros stood 69 ps
+# after the launching registers at FF, with about 1,300 hold buffers on their
+# inputs (run 27).
+set macro_gates {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   foreach tap $taps {
-    lassign $tap x0 x1 tap_net macro_net
+    lassign $tap x0 x1 tap_net
     if { $x < $x1 || $tap == [lindex $taps end] } {
       break
     }
@@ -312,7 +135,7 @@ foreach iterm $sinks {
   }
   $iterm disconnect
   if { $macro_gate } {
-    $iterm connect $macro_net
+    lappend macro_gates [list $iterm [[$tap_net getFirstOutput] getInst]]
   } else {
     $iterm connect $tap_net
   }
@@ -353,6 +176,12 @@ clock_tree_synthesis \
   -obstruction_aware \
   -apply_ndr none \
   -repair_clock_nets
+
+foreach entry $macro_gates {
+  lassign $entry iterm tap
+  $iterm connect [[$tap findITerm Y] getNet]
+}
+puts "cts: [llength $macro_gates] macro clock gates on the tap outputs"
 
 # the trunk is every net from the port down to the tap inputs
 set trunk_nets [list $clock_net]
@@ -437,6 +266,97 @@ detailed_placement
 estimate_parasitics -placement
 read_flow_constraints
 source flow/port_skew.tcl
+
+# register clock pin slew
+# sign-off holds register clock pins to 60 ps at TT, and the placement stage
+# sizes the clock groups from their register count alone (63 pins over in run
+# 27). Each round measures the pins at TT on this stage's estimated wires
+# (flow/clock_slew.tcl, in a session of its own, since this one holds the slow
+# and fast libraries), and every gate or group buffer with a pin over the
+# target takes the next size, or splits its group in two at the largest size.
+# Extraction read up to 10.2 ps above this estimate on run 27's pins, so the
+# target is 50 ps.
+set clock_slew_target 50.0
+set clock_slew_rounds 4
+set clock_gate_copies 0
+set clock_group_buffers 0
+foreach inst [$block getInsts] {
+  if { [regexp {^clock_gate_copy_([0-9]+)$} [$inst getName] -> number] } {
+    set clock_gate_copies [expr { max($clock_gate_copies, $number) }]
+  }
+  if { [regexp {^clock_group_([0-9]+)$} [$inst getName] -> number] } {
+    set clock_group_buffers [expr { max($clock_group_buffers, $number) }]
+  }
+}
+set sizing_db $::env(BUILD)/4_cts_sizing.odb
+set sizing_pins $::env(BUILD)/4_cts_sizing_pins.txt
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -placement -spef_file $::env(BUILD)/4_cts_sizing.spef
+  write_db $sizing_db
+  set ::env(CLOCK_SLEW_DB) $sizing_db
+  set ::env(CLOCK_SLEW_SPEF) $::env(BUILD)/4_cts_sizing_slow.spef
+  set ::env(CLOCK_SLEW_PINS) $sizing_pins
+  file delete $sizing_pins
+  catch { exec openroad -no_init -no_splash -exit -threads 1 flow/clock_slew.tcl >@ stdout 2>@ stderr }
+  if { ![file exists $sizing_pins] } {
+    error "cts: the clock slew measurement wrote no pins"
+  }
+  set stream [open $sizing_pins]
+  set drivers [dict create]
+  set worst 0.0
+  while { [gets $stream line] >= 0 } {
+    lassign [split $line " "] slew pin driver
+    set worst [expr { max($worst, $slew) }]
+    if { $slew > $clock_slew_target } {
+      dict set drivers $driver 1
+    }
+  }
+  close $stream
+  puts [format "cts: clock slew round %d, worst %.1f ps at TT, %d drivers over %.0f ps" \
+    $round $worst [dict size $drivers] $clock_slew_target]
+  if { [dict size $drivers] == 0 } {
+    break
+  }
+  if { $round > $clock_slew_rounds } {
+    error "cts: [dict size $drivers] clock drivers still over $clock_slew_target ps at TT after $clock_slew_rounds rounds"
+  }
+  foreach name [dict keys $drivers] {
+    set driver [$block findInst $name]
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      set sizes $tech_clock_gate_sizes
+    } else {
+      set sizes [lrange $tech_clock_buffers 0 end-1]
+    }
+    set size [lsearch -exact $sizes $master]
+    if { $size >= 0 && $size < [llength $sizes] - 1 } {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $size + 1 }]]]
+      puts "cts: $name from $master to [lindex $sizes [expr { $size + 1 }]]"
+      continue
+    }
+    set loads [clock_loads $driver]
+    if { [llength $loads] < 2 } {
+      error "cts: $name ($master) drives one register over $clock_slew_target ps at TT"
+    }
+    lassign [bisect $loads] first second
+    if { [string match ICG* $master] } {
+      set copy [clock_driver_copy $driver clock_gate_copy_[incr clock_gate_copies]]
+    } else {
+      set copy [clock_driver_copy $driver clock_group_[incr clock_group_buffers]]
+    }
+    foreach sink $second {
+      $sink disconnect
+      $sink connect [[$copy getFirstOutput] getNet]
+    }
+    place_at $driver [group_middle $first]
+    place_at $copy [group_middle $second]
+    puts "cts: $name split, [llength $second] of [llength $loads] registers to [$copy getName]"
+  }
+  global_connect
+  detailed_placement
+}
+file delete $sizing_db $::env(BUILD)/4_cts_sizing_slow.spef $::env(BUILD)/4_cts_sizing_fast.spef
+
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast

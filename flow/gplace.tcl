@@ -18,6 +18,8 @@ set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_
 set place_density 0.55
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+source flow/clock_groups.tcl
+
 # scan chains are stitched by location once the flops are placed
 if { [file exists flow/scan_stitch.tcl] } {
   source flow/scan_stitch.tcl

@@ -130,13 +130,14 @@ foreach entry [lsort -integer -index 0 $domain_sizes] {
     lappend domain_order [lindex $entry 1]
 }
 
-# Flops behind one clock gate hang on one branch of the tree, so a chain takes each gated
-# group whole before it moves on. Scan paths then cross between branches of different
-# latency once a group, not at every flop, which keeps the hold repair of shift small.
+# Flops behind one clock gate or group buffer hang on one branch of the tree, so a chain
+# takes each group whole before it moves on. Scan paths then cross between branches of
+# different latency once a group, not at every flop, which keeps the hold repair of shift
+# small.
 proc clock_group {flop} {
     set net [[$flop findITerm CLK] getNet]
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [regexp {^(ICG|BUF)} [[[$driver getInst] getMaster] getName]]} {
         return [$net getName]
     }
     return ""
@@ -173,7 +174,7 @@ proc nearest_order {flops} {
 
 # order each domain in stripes of alternating direction, two stripes to a chain
 set ordered {}
-set gated_groups 0
+set kept_groups 0
 foreach domain $domain_order {
     set groups {}
     set units {}
@@ -195,7 +196,7 @@ foreach domain $domain_order {
         }
         set count [llength $flops]
         lappend units [list [expr {$x / $count}] [expr {$y / $count}] [nearest_order $flops]]
-        incr gated_groups
+        incr kept_groups
     }
     set units [lsort -integer -index 0 $units]
 
@@ -430,4 +431,4 @@ foreach domain $domain_order {
     lappend domain_counts "$domain [llength [dict get $domains $domain]]"
 }
 puts "scan_stitch: $flop_count flops ([join $domain_counts {, }]) in $chain_count chains of [join [lsort -integer -unique $chain_lengths] { or }], $latch_count lockup latches"
-puts "scan_stitch: [expr {$wire_length / double([$block getDbUnitsPerMicron])}] um between flops, $gated_groups gated groups kept whole, chains in $chains_file"
+puts "scan_stitch: [expr {$wire_length / double([$block getDbUnitsPerMicron])}] um between flops, $kept_groups clock groups kept whole, chains in $chains_file"

@@ -90,6 +90,7 @@ set dont_use [kit_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}]
 set clock_buffers [kit_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 set clock_root_buffer [kit_cells {BUFx16f_ASAP7_75t_L}]
 set clock_gate [kit_cells {ICGx4_ASAP7_75t_L}]
+set clock_gate_sizes [kit_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}]
 set hold_buffers [kit_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set tie_high [kit_cells {TIEHIx1_ASAP7_75t_L}]
 set tie_low [kit_cells {TIELOx1_ASAP7_75t_L}]
@@ -105,7 +106,7 @@ puts $file "# $generated"
 foreach name {
   lefs slow_liberty fast_liberty routing_layers signal_layers power_layers route_layers clock_route_layers
   layer_direction layer_pitch pin_layer_vertical_edge pin_layer_horizontal_edge
-  dont_use clock_buffers clock_root_buffer clock_gate hold_buffers tie_high tie_low tap_cell
+  dont_use clock_buffers clock_root_buffer clock_gate clock_gate_sizes hold_buffers tie_high tie_low tap_cell
   fill_cells scan_flops lockup_latch
 } {
   puts $file [list set tech_$name [set $name]]
