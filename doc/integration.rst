@@ -75,7 +75,7 @@ east, each bus with bit 0 first, from the end of the west column to the east end
 The west pins are listed north to south, with the AHB slave north of the middle of the logic
 band, the clocks and resets at its middle, and the scan ports south of it. Each bus has bit 0
 at its north end. ``vrt.lef`` gives every pin. The tables were written by ``make pin-table``
-from the final database of run 27, the release run of ``v1.2``, and ``make views`` fails when they no longer match the
+from the final database of run 28, the release run of ``v1.2``, and ``make views`` fails when they no longer match the
 database.
 
 .. include:: pins.rst
@@ -133,28 +133,28 @@ Output timing
 
 The timing models give the clock-to-output of every output from the ``clk`` or ``hclk`` pin of
 the block, the block's clock tree included, at the smallest load of their tables. The figures
-below come from the models of run 27, as ``make views`` prints them in
+below come from the models of run 28, as ``make views`` prints them in
 ``build/vrt/views/views_check.log``.
 
-.. table:: Clock-to-output of run 27
+.. table:: Clock-to-output of run 28
    :name: integration-clock-to-output
 
    ============== ===== ==== ================= =================
    output         clock pins SS, 0.63 V, 100 C FF, 0.77 V, 0 C
    ============== ===== ==== ================= =================
-   ``vin_ready``  clk   1    573.5 ps          373.4 ps
-   ``desc_ready`` clk   1    557.0 ps          367.6 ps
-   ``vout_valid`` clk   1    564.7 ps          378.8 ps
-   ``vout_data``  clk   80   405.0 to 520.6 ps 258.0 to 321.0 ps
-   ``scan_out``   clk   16   456.6 to 688.3 ps 282.0 to 428.6 ps
-   ``hrdata``     hclk  29   291.5 to 390.1 ps 162.0 to 218.7 ps
-   ``hreadyout``  hclk  1    217.9 ps          120.8 ps
-   ``hresp``      hclk  1    236.8 ps          129.3 ps
+   ``vin_ready``  clk   1    633.7 ps          398.4 ps
+   ``desc_ready`` clk   1    602.4 ps          387.9 ps
+   ``vout_valid`` clk   1    619.3 ps          400.3 ps
+   ``vout_data``  clk   80   412.5 to 514.0 ps 259.5 to 316.9 ps
+   ``scan_out``   clk   16   449.9 to 667.1 ps 280.3 to 409.9 ps
+   ``hrdata``     hclk  29   304.7 to 427.0 ps 170.1 to 235.4 ps
+   ``hreadyout``  hclk  1    247.0 ps          138.4 ps
+   ``hresp``      hclk  1    265.1 ps          147.0 ps
    ============== ===== ==== ================= =================
 
-The figures include the insertion delay of the block's clock tree, a mean of 336 ps of ``clk`` at
-the slow corner in run 27 (*Vector retimer*, Clock tree). The top's tree matches that delay at
-the engine's port registers, so the engine sees ``vin_ready`` about 238 ps after its clock edge,
+The figures include the insertion delay of the block's clock tree, a mean of 344 ps of ``clk`` at
+the slow corner in run 28 (*Vector retimer*, Clock tree). The top's tree matches that delay at
+the engine's port registers, so the engine sees ``vin_ready`` about 290 ps after its clock edge,
 against the 459 ps that the output budget leaves. ``hrdata`` has 29 pins with an arc, since bits
 27, 29 and 31 are constant. Hold at the top is checked with the fast figures.
 
@@ -182,27 +182,27 @@ below.
    ============================ ==========================================================
    figure                       value
    ============================ ==========================================================
-   power at the workload rate   85.3 mW at the typical corner, the macros at 2 mW each
-                                added to their Liberty power (run 27)
-   static drop                  2.21% of VDD (15.5 mV at 0.7 V), from the feed points
-                                above (run 27)
+   power at the workload rate   84.7 mW at the typical corner, the macros at 2 mW each
+                                added to their Liberty power (run 28)
+   static drop                  1.87% of VDD (13.1 mV at 0.7 V), from the feed points
+                                above (run 28)
    limit of the block           3% of VDD
-   share of the block's limit   74%, so 0.79% of VDD is left for the top's grid from the
+   share of the block's limit   62%, so 1.13% of VDD is left for the top's grid from the
                                 bumps to the block edge if the chip's limit is 3%
    ============================ ==========================================================
 
 The drop of the top's grid to the block edge adds to the block's drop, because the two are in
 series. The top must therefore keep its share of the chip's drop budget and give the block at
-least its measured figure. The figures are those of run 27.
+least its measured figure. The figures are those of run 28.
 
 Scan
 ----
 
 Every flop is a scan flop except the two flops of each reset synchroniser. The flops are on
 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by one flop at most.
-Run 27 has 13,034 scan flops.
+Run 28 has 13,034 scan flops.
 
-.. table:: Scan chains of run 27
+.. table:: Scan chains of run 28
    :name: integration-chains
 
    ========== ======= ======== ============== =====================================

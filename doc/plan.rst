@@ -694,8 +694,8 @@ groups of at most 16 within 16 um, by their placed positions. Every group gets a
 same enable and test enable, placed in the middle of the group: the RTL's gate takes the group
 nearest to it and each other group a copy. A gate of more than 6 registers becomes ``ICGx4``,
 a smaller one stays the RTL's ``ICGx1``. The ungated registers of each clock are split into the
-same groups, each behind one ``BUFx4`` of about a gate's delay. The 293 gates of the RTL become
-about 1,480, and about 135 group buffers take the 887 ungated registers of ``clk``. The tap
+same groups, each behind one ``BUFx4`` of about a gate's delay. In run 28 the 293 gates of the
+RTL became 1,476, and 133 group buffers took the ungated registers of both clocks. The tap
 trees then reach about 1,600 gate and buffer inputs in place of some 13,000 register pins, and
 no branch needs delay buffers for balance.
 
@@ -779,7 +779,8 @@ kit's RC settings are read from the kit directly.
                        RTL place; ``DFFHQx4``, which has no scan twin (249 cells)
    clock tree          ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` in LVT, the
                        last also the root buffer; ``ICGx4`` in LVT for a gate of more
-                       than 6 registers and for the macro gates
+                       than 6 registers and for the macro gates, and ``ICGx1`` to
+                       ``ICGx5`` for the tree stage's clock pin slew sizing
    hold fixing         ``HB1xp67`` to ``HB4xp67`` in LVT and RVT, allowed only while hold
                        is repaired
    tie                 ``TIEHIx1`` and ``TIELOx1`` in LVT
@@ -897,22 +898,22 @@ with extracted wires, before the ECO round.
                        earlier than its registers (below). Run 17 lost 111.7 ps at 95%
                        (267.9 ps at most, at a scatter apron gate), so the margin is that
                        loss with about 10% in hand. Runs 21 and 25 lost 111.4 ps (97.8% covered).
-                       In run 27, 284 of the tree's 1,000 worst endpoints are the enables
-                       of gate copies that the tree adds, which placement does not have;
-                       the others lost 68.9 ps.
+                       Run 28, with the gate copies made at placement, lost 114.7 ps
+                       (98.4%).
    clock tree   65 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 17 lost 59.0 ps at
                        95% (68.2 ps at most, on the fill stage's ``half_beat``
                        registers), and the margin is that loss with about 10% in hand.
                        Run 21 lost 59.0 ps (98.9% covered), run 25 55.6 ps (99.9%),
-                       run 27, on the split gates, 46.9 ps (100%).
+                       run 27, on the split gates, 46.9 ps (100%), run 28 44.0 ps
+                       (99.9%).
    global route 40 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
                        40 ps, run 21 lost 41.5 ps (93.8% covered, 57.4 ps at most) and
                        run 25 45.1 ps (93.7%, 65.6 ps at most), which is short. The loss rose with the margin, so it is left to the
                        estimate rather than to a larger margin. Run 27 lost 27.9 ps
-                       (97.6%).
+                       (97.6%), run 28 31.3 ps (98.8%).
    ============ ====== =================================================================
 
 The margins are run 17's losses with about 10% in hand from run 20 on

@@ -88,6 +88,15 @@ decided something is named in the last column.
    27    8f4866c    detailed route +10.7     0          -8.7     0          0     10,114     ``17-release-1.2.rst``
    27    9cc56bc    ECO round      +10.7     0          +5.5     0          0     10,117     ``17-release-1.2.rst``
    27    9cc56bc    sign-off       +10.7     0          +5.5     0          0     10,117     ``17-release-1.2.rst``
+   28a   c1e72fc*   clock tree     +70.8     0          +8.9     --         --    9,961      ``18-clock-groups-at-placement.rst``
+   28a   c1e72fc*   global route   +37.0     0          +3.2     0          --    9,998      ``18-clock-groups-at-placement.rst``
+   28b   c1e72fc    clock tree     +65.9     0          +9.2     --         --    9,635      ``18-clock-groups-at-placement.rst``
+   28b   c1e72fc    global route   +28.1     0          +5.9     0          --    9,660      ``18-clock-groups-at-placement.rst``
+   28    2df4e2d    clock tree     +65.9     0          +9.2     --         --    9,635      ``18-clock-groups-at-placement.rst``
+   28    2df4e2d    global route   +28.1     0          +5.9     0          --    9,660      ``18-clock-groups-at-placement.rst``
+   28    2df4e2d    detailed route +22.9     0          +5.9     0          0     9,660      ``18-clock-groups-at-placement.rst``
+   28    2df4e2d    ECO round      +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
+   v1.2  2df4e2d    sign-off       +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -130,8 +139,14 @@ of the third. Run 27 is ``make signoff`` from a clean checkout of 8f4866c, which
 ECO round and went on in the same folder at 9cc56bc, rebuilding the ECO round and every later
 step and no earlier stage. Its sign-off row is the sign-off command's run of ``make signoff``
 with ``--record``, which fails ``clocks`` on the clock pin slew at TT. The setup slack of
-v1.1 was +28.1 ps and that of run 27 is +10.7 ps, so the recovery spent 17.4 ps of it. The
-clock cost of each run from 25 on is in the table below.
+v1.1 was +28.1 ps and that of run 27 is +10.7 ps, so the recovery spent 17.4 ps of it.
+Trials 28a and 28b ran the placement and tree stages of c1e72fc from run 27's scan database
+(28a without the macro gates on the tap outputs, marked with a star) and their global route,
+at 6 threads. Run 28 is ``make signoff`` from a clean checkout of 2df4e2d with an empty build
+folder, run once from start to end; its ``v1.2`` row is the sign-off command's run in it, with
+``--record``. The setup slack of run 28 is +10.6 ps, so release 1.2 spent 17.5 ps of v1.1's
++28.1 ps, 12.3 ps of it in the ECO round's swap of SLVT cells to LVT. The clock cost of each
+run from 25 on is in the table below.
 
 Clock cost
 ----------
@@ -162,6 +177,15 @@ stage's estimate; the sign-off command gives the power of a sign-off row.
    27    detailed route 335.7 ps     5,432        --
    27    ECO round      335.7 ps     5,439        --
    27    sign-off       335.7 ps     5,439        8.45 mW
+   28a   clock tree     363.6 ps     3,981        8.43 mW
+   28a   global route   374.3 ps     4,252        --
+   28b   clock tree     373.4 ps     804          8.23 mW
+   28b   global route   385.1 ps     966          --
+   28    clock tree     373.4 ps     804          8.23 mW
+   28    global route   385.1 ps     966          --
+   28    detailed route 344.4 ps     966          --
+   28    ECO round      344.4 ps     966          --
+   v1.2  sign-off       344.4 ps     966          8.37 mW
    ===== ============== ============ ============ ============
 
 Correlation and margins
@@ -187,9 +211,13 @@ margin. Run 13 had no layer fit.
    21    83.7%        +1.6% (M2)  111.4 against 120  59.0 against 65    41.5 against 40
    v1.1  83.7%        +2.6% (M7)  111.4 against 120  55.6 against 65    45.1 against 40
    27    88.5%        +22.4% (M7) see note           46.9 against 65    27.9 against 40
+   v1.2  84.8%        -17.7% (M7) 114.7 against 120  44.0 against 65    31.3 against 40
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
 that the tree stage adds, which the placement stage does not have, so ``make margins`` fails
 the placement margin. The other endpoints lost 68.9 ps at 95% against 120 ps. The M7 figure
 of run 27 is 433 against 354 fF, 0.35% of the block's wire capacitance.
+
+Run 28 has the gate copies from the placement stage on, so every margin is judged on all
+endpoints. Its M7 figure is 299.7 against 364.2 fF, 0.4% of the block's wire capacitance.
