@@ -36,8 +36,8 @@ a leaf, three ``BUFx16f`` levels below the tap. The macro clock then passed one 
 and one ``ICGx4`` more than a register's. On the final database at FF it arrived 69.0 ps after
 the launching register's clock on average (43.7 to 88.9 ps, 48.8 ps after reconvergence
 pessimism), and the 1,712 timed macro inputs would have had a mean hold slack of -56.5 ps
-without hold cells. 1,290 hold buffers drove a macro pin directly, and 3,161 of the 5,078 at
-the tree stage ended on a macro pin once chains through inverters are followed. The class
+without hold cells. At the tree stage 1,290 hold buffers drove a macro pin directly, and 3,161
+of its 5,078 ended on a macro pin once chains through inverters are followed. The class
 "logic ahead of a register's data pin" of runs/17 counted most of the latter. All of these
 figures rest on the macro's typical-only view.
 
