@@ -723,10 +723,11 @@ gates become ``ICGx4``, are moved beside their macro's clock pin, outside the ha
 the output of their strip's tap once the tap's tree is built, so that a macro is clocked two
 to three buffer delays ahead of the registers around it. The macro's view asks for 50 ps of
 hold on every input at every corner, and the earlier clock meets it without hold buffers.
-Hung on the tap's tree, the macros stood 200 ps after the registers at SS (run 14). Behind a
-buffer of their own on the tap net, the tree builder took that buffer as a sink and the macros
-stood 69 ps after the launching registers at FF, with about 1,300 hold buffers on their inputs
-and on the inverters before them (run 27).
+Hung on the tap's tree, the macros stood 200 ps after the registers at SS (trial 25i). Behind
+a buffer of their own on the tap net, the tree builder took that buffer as a sink and the
+macros stood 69 ps after the launching registers at FF (run 27). There 1,290 hold buffers drove
+their inputs directly, and 3,161 of the tree stage's 5,078 ended on a macro pin through
+inverters.
 
 Each tree buffer whose loads are all register or gate clock pins is moved to the middle of its
 loads, together with the dummy loads that the builder hung on it, before the tree is legalised
@@ -945,18 +946,21 @@ of ``flow/eco.tcl``, each in a session of its own. A round extracts the database
    router markers                 none
    ============================== =======================================================
 
-A database that passes is the stage's result, once its SLVT cells with setup slack to spare
-have taken the LVT master of the same function and size. A swap is kept where the cell's
-worst setup slack at the slow corner stays at least 10 ps, about the worst slack that the
-repairs left in run 27, and the check above still passes. Clock buffers, clock gates and
-other cells that drive the clock tree keep their masters. The footprints and pins match, so
-the wires and their extraction still hold. Otherwise the round repairs on that
+A database that passes is the stage's result. Otherwise the round repairs on that
 extraction, routes, saves its result and extracts it for the next round to check. A check
 that still misses after three rounds of repair stops the stage. A session extracts only after
 its save and routes nothing after it, because extraction leaves the wires in memory broken
 for the router: a session that extracted run 20's ECO database and then routed it met
 886,311 markers and connectivity breaks on kept wires. Fanout is not checked here: neither the kit's Liberty nor the constraints set a
 fanout limit, and the fanout count stops the session with a signal 11 when none is set.
+
+Before a passing database is saved, its SLVT cells with setup slack to spare take the LVT
+master of the same function and size (``flow/leakage_recovery.tcl``). A swap is kept where the
+cell's worst setup slack at the slow corner stays at least 10 ps, about the worst slack that
+the repairs left in run 27, and the check above still passes. Clock buffers, clock gates and
+other cells that drive the clock tree keep their masters. The footprints and pins match, so
+the wires still hold and nothing is routed again. In run 28 the swap took the SLVT share from
+20.3% to 1.6% and the block's setup slack from +22.9 to +10.6 ps.
 
 The repair takes slew first, with 10% in hand as at global route, because the detailed route
 can take a long net past the limit that the estimate kept it within (a 104 um scan hop at

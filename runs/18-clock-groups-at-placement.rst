@@ -3,9 +3,7 @@ Clock groups at placement, macro clocks, clock pin slew and leakage
 
 Run 27 met release 1.2's power goals and failed the sign-off command's ``clocks`` check on
 63 register clock pins over 60 ps at TT. Its tree stage split the clock gates after placement
-and after the scan chains were stitched, and it kept 5,439 hold buffers against 3,500. This
-record covers the causes found on run 27's databases, the tree trials 28a and 28b that
-followed, and the release run of the result (run 28).
+and after the scan chains were stitched, and it kept 5,439 hold buffers against 3,500.
 
 Causes found on run 27
 ----------------------
@@ -47,8 +45,10 @@ global route, above that stage's 40 ps repair margin, and lost 42.9 ps::
 
    data path, cell delay                 33.5 ps
    data path, wire delay                  4.0 ps
-   capture clock 3.7 ps earlier           3.7 ps
+   capture clock, relative to launch      3.7 ps
    clock reconvergence pessimism          2.4 ps
+
+The rows add to 43.6 ps, and the remaining 0.7 ps was not broken down.
 
 The path runs from ``lookup_skid_valid`` of lane 1 through ``lane_source_ready[1]`` and
 ``lane_give[2]`` to the enables of two gate copies and ``u_lane_gate``. Its long M4 nets are as
@@ -57,13 +57,13 @@ against 10.6 fF), and their drivers (``SDFHx1``, ``INVx1``, ``NOR2x1`` at 120 to
 turn each fF into about 5 ps. Run 25 lost the same 42.9 ps on the same family of paths, where
 it did not set the block's worst slack. The gate-to-register nets extract 5 to 10% over the
 estimate but are short, and the gate output to register delay changed by -0.17 ps on average;
-the copies' enable nets agree within 2%. The tap trees are estimated 27% over extraction
-(1,591 against 1,155 fF on 243 nets), so every register's clock arrives 15 to 57 ps earlier
+the copies' enable nets agree within 2%. The tap trees extract 27% under their estimate
+(1,155 against 1,591 fF on 243 nets), so every register's clock arrives 15 to 57 ps earlier
 after routing, launch and capture alike. This is the estimate's per-length error on long
 crossbar and lane nets that the correlation row of the pending list describes, and it is not
 mended here: raising the capacitance of every signal layer by 15% at the global route would
-have repaired this path (+2.1 ps), but it lowers the correlation (882 against 935 of the 1,000
-worst endpoints within 25 ps) and repairs the whole block against an error of a few nets.
+have repaired this path (+2.1 ps), but it lowers the correlation (882 against 935 of run 27's
+1,000 worst endpoints within 25 ps, global route estimate against detailed route extraction) and repairs the whole block against an error of a few nets.
 
 Changes
 -------
@@ -109,26 +109,28 @@ estimate at TT with run 25's activity, as in runs/17. Mean arrival is at SS befo
    ===================================== ========== ========== ==========
 
 Hold buffers after the tree stage by what each chain of them drives (run 27 as trial 25j of
-runs/17; a macro input is counted only where the chain drives it directly):
+runs/17; a macro input is counted only where the chain drives it directly), and in run 28's
+final database:
 
 .. table::
 
-   ======================================= ========== ========== ==========
-   load                                    run 27     trial 28a  trial 28b
-   ======================================= ========== ========== ==========
-   logic                                   2,190      2,241      366
-   a register's data pin                   110        64         83
-   a scan input                            1,327      340        342
-   logic and a scan input                  161        33         13
-   a macro input                           1,290      1,300      0
-   logic and a macro input                 --         3          0
-   ======================================= ========== ========== ==========
+   ======================================= ========== ========== ========== ==========
+   load                                    run 27     trial 28a  trial 28b  run 28
+                                                                            final
+   ======================================= ========== ========== ========== ==========
+   logic                                   2,190      2,241      366        461
+   a register's data pin                   110        64         83         88
+   a scan input                            1,327      340        342        403
+   logic and a scan input                  161        33         13         14
+   a macro input                           1,290      1,300      0          0
+   logic and a macro input                 --         3          0          0
+   ======================================= ========== ========== ========== ==========
 
 Stitching by group took the scan repairs from 1,327 to 340 on the same global placement, below
 run 25's 504. Clocking the macros from the tap outputs removed every hold buffer on a macro
 input and 1,875 of those ahead of logic, which were the chains through inverters into the
-macros. The macros now stand ahead of their launching registers, and the setup paths into them
-keep 140 ps or more: before the change the worst macro input had 287.7 ps of setup at SS and
+macros. The macros now stand ahead of their launching registers. Before the change the worst
+macro input had 287.7 ps of setup at SS and
 the worst macro gate enable 311.2 ps, with the gates' clock pins 142 to 162 ps after their
 tap's output (trial 28a).
 
@@ -152,7 +154,8 @@ any cell left under 10 ps, and checked the round's input rule after each batch::
    run time              329 s
 
 Register pins within 50 ps of a setup miss rose from 43 to 605. Clock cells keep their
-masters. The leakage at TT, where sign-off judges power, is about a seventh of the SS figure.
+masters. The leakage at TT, where sign-off judges power, was not measured before and after the
+swap.
 
 Release run
 -----------
@@ -179,9 +182,7 @@ changed, in 3 h 14 min. Its placement, tree and global route are byte for byte t
    ECO round      +10.6        +6.2       966          344.4 ps
    ============== ============ ========== ============ ============
 
-The detailed route lost 5.2 ps of setup (run 27: 25.0 ps). Hold buffers in the final database
-by what each chain drives: logic 461, a register's data pin 88, a scan input 403, logic and a
-scan input 14, a macro input 0. Register clock pin slew at TT on each stage's wires
+The detailed route lost 5.2 ps of setup (run 27: 25.0 ps). Register clock pin slew at TT on each stage's wires
 (``make clock-slew``)::
 
    clock slew: 0 of 13039 register clock pins over 60 ps at TT, worst 49.7 ps at u_lookup_crossbar/entry_tag[204]$_DFF_P_/CLK
@@ -252,7 +253,7 @@ and every bad case) except ``make correlation``.
    setup, func SS         +28.1 ps     +10.6 ps     at least 0
    hold, FF               +5.0 ps      +6.2 ps      at least 0
    clock pin slew, TT     38.5 ps      57.5 ps      at most 60 ps
-   port skew, SS          41.5 ps      36.1 ps      at most 45.45 ps
+   port skew, func SS     41.5 ps      33.9 ps      at most 45.45 ps
    static drop            1.87%        1.87%        at most 3%
    SLVT share             18.6%        1.6%         at most v1.1's
    cells placed           69,547       62,132       --

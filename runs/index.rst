@@ -140,11 +140,11 @@ ECO round and went on in the same folder at 9cc56bc, rebuilding the ECO round an
 step and no earlier stage. Its sign-off row is the sign-off command's run of ``make signoff``
 with ``--record``, which fails ``clocks`` on the clock pin slew at TT. The setup slack of
 v1.1 was +28.1 ps and that of run 27 is +10.7 ps, so the recovery spent 17.4 ps of it.
-Trials 28a and 28b ran the placement and tree stages of c1e72fc from run 27's scan database
-(28a without the macro gates on the tap outputs, marked with a star) and their global route,
-at 6 threads. Run 28 is ``make signoff`` from a clean checkout of 2df4e2d with an empty build
-folder, run once from start to end; its ``v1.2`` row is the sign-off command's run in it, with
-``--record``. The setup slack of run 28 is +10.6 ps, so release 1.2 spent 17.5 ps of v1.1's
+Trial 28a ran the placement and tree stages of c1e72fc from run 27's scan database without
+the macro gates on the tap outputs (marked with a star). Trial 28b ran the tree stage with that
+change from 28a's placement. Both went on to the global route at 6 threads. Run 28 is ``make
+signoff`` from a clean checkout of 2df4e2d with an empty build folder, run once from start to
+end. Its ``v1.2`` row is the sign-off command's run in it, with ``--record``. The setup slack of run 28 is +10.6 ps, so release 1.2 spent 17.5 ps of v1.1's
 +28.1 ps, 12.3 ps of it in the ECO round's swap of SLVT cells to LVT. The clock cost of each
 run from 25 on is in the table below.
 
