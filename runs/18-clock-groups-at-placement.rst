@@ -182,8 +182,16 @@ changed, in 3 h 14 min. Its placement, tree and global route are byte for byte t
    ECO round      +10.6        +6.2       966          344.4 ps
    ============== ============ ========== ============ ============
 
-The detailed route lost 5.2 ps of setup (run 27: 25.0 ps). Register clock pin slew at TT on each stage's wires
-(``make clock-slew``)::
+The detailed route lost 5.2 ps of setup (run 27: 25.0 ps). The path family that lost 42.9 ps in
+run 27 gained here: ``u_source_sequencer/g_lane[2].u_lane_gate/u_cell/ENA`` reads +57.7 ps on the
+global route and +66.1 ps on the detailed route, through the same ``SDFHx1``, ``INVx1`` and
+``NOR2x1`` drivers. Among the 140 endpoints under 60 ps at either stage (stage endpoint files),
+the largest loss is 35.6 ps, on the entry 0 value bits of the bank 2 scatter queue (88.1 to
+52.5 ps), inside the global route's 40 ps margin. Nothing in the estimate or the repair was
+changed for this family, so its error on long nets with weak drivers stands, and the correlation
+row of the pending list still counts it.
+
+Register clock pin slew at TT on each stage's wires (``make clock-slew``)::
 
    clock slew: 0 of 13039 register clock pins over 60 ps at TT, worst 49.7 ps at u_lookup_crossbar/entry_tag[204]$_DFF_P_/CLK
    clock slew: 0 of 13039 register clock pins over 60 ps at TT, worst 52.0 ps at u_lookup_crossbar/entry_tag[174]$_DFF_P_/CLK
@@ -277,5 +285,15 @@ and was 83.7% in run 25. The estimate's error on long crossbar and lane nets (ab
 cause, and it was not addressed in this release. The threshold swap does not touch it, since
 both sides of the comparison see the same cells.
 
-Not run: a second build of 2df4e2d to confirm that the run repeats, and the leakage at TT
-before the swap on this run's database (the sign-off command gives 3.17 mW after it).
+Leakage at TT before and after the swap was read afterwards with ``report_power`` on the
+detailed route and ECO databases of run 28 (TT libraries, functional constraints, no
+parasitics, which leakage does not depend on)::
+
+   leakage at TT         detailed route   ECO round
+   macros                3.094 mW         3.094 mW
+   cells                 0.161 mW         0.070 mW
+   total                 3.254 mW         3.164 mW
+
+The sign-off command gives 3.17 mW after the swap.
+
+Not run: a second build of 2df4e2d to confirm that the run repeats.
