@@ -110,7 +110,7 @@ for {set tap 0} {$tap < $clock_taps} {incr tap} {
 # the macro gates join the tap's output once its tree is built, so that a
 # macro is clocked ahead of the registers around it and its 50 ps hold time
 # is met without hold buffers. Hung on the tap's tree they stood 200 ps after
-# the registers at SS (run 14). Behind a buffer of their own on the tap net,
+# the registers at SS (trial 25i). Behind a buffer of their own on the tap net,
 # the tree builder took that buffer as a sink, and the macros stood 69 ps
 # after the launching registers at FF, with about 1,300 hold buffers on their
 # inputs (run 27).

@@ -285,6 +285,22 @@ and was 83.7% in run 25. The estimate's error on long crossbar and lane nets (ab
 cause, and it was not addressed in this release. The threshold swap does not touch it, since
 both sides of the comparison see the same cells.
 
+Three readings on run 28's final database, after the release, locate the error further. All
+use the correlation check's own global route.
+
+- Nets of 20 um and more are estimated 15% under extraction in the lookup crossbar, 8% under
+  in the lanes and 9% under in the source sequencer, but 16% over in the fill stage and 6%
+  over in the window loader. The layer totals average these out.
+- The tap trees' nets are estimated 40% over extraction (1,604.7 against 1,149.1 fF on 228
+  nets), since their global route is 15% longer than their detailed route and they extract at
+  0.140 fF/um against the layer values' 0.17 to 0.19. Only the six trunk nets have the double
+  spacing rule. These nets' extraction was put in place of their estimate, by writing the
+  estimate to SPEF and reading it back merged. Against that round trip alone (702 of 1,000
+  within 25 ps, since the SPEF read differs from the timer's own estimate), the merged
+  parasitics gave 714. The clock estimate is therefore not the cause.
+- The layer values refitted to run 28 (``make rc-fit``) put every layer within 0.1% and give
+  825 of 1,000 (82.5%). They were not committed, because the slack share fell.
+
 Leakage at TT before and after the swap was read afterwards with ``report_power`` on the
 detailed route and ECO databases of run 28 (TT libraries, functional constraints, no
 parasitics, which leakage does not depend on)::
