@@ -312,4 +312,11 @@ parasitics, which leakage does not depend on)::
 
 The sign-off command gives 3.17 mW after the swap.
 
-Not run: a second build of 2df4e2d to confirm that the run repeats.
+Run 29 repeated run 28 after the release: ``make signoff SIGNOFF_ARGS=--record`` from
+another clean checkout of 2df4e2d with an empty build folder, at the same 8 flow threads and
+4 sign-off jobs, in 3 h 15 min. Every stage database from the floorplan to ``final.odb``, the
+synthesized and final netlists, the scan chains and the final DEF are byte for byte those of
+run 28. The SPEF files differ only in their date line, and the GDS in its timestamps (KLayout's
+layout comparison finds no difference). The sign-off command ends ``SIGNOFF PASS vrt: 28
+passed`` with ``runs/signoff.csv`` unchanged, and the own checks give run 28's figures, the
+correlation failure included.

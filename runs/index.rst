@@ -97,6 +97,7 @@ decided something is named in the last column.
    28    2df4e2d    detailed route +22.9     0          +5.9     0          0     9,660      ``18-clock-groups-at-placement.rst``
    28    2df4e2d    ECO round      +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
    v1.2  2df4e2d    sign-off       +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
+   29    2df4e2d    sign-off       +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -145,8 +146,9 @@ the macro gates on the tap outputs (marked with a star). Trial 28b ran the tree 
 change from 28a's placement. Both went on to the global route at 6 threads. Run 28 is ``make
 signoff`` from a clean checkout of 2df4e2d with an empty build folder, run once from start to
 end. Its ``v1.2`` row is the sign-off command's run in it, with ``--record``. The setup slack of run 28 is +10.6 ps, so release 1.2 spent 17.5 ps of v1.1's
-+28.1 ps, 12.3 ps of it in the ECO round's swap of SLVT cells to LVT. The clock cost of each
-run from 25 on is in the table below.
++28.1 ps, 12.3 ps of it in the ECO round's swap of SLVT cells to LVT. Run 29 is the same
+command from another clean checkout of 2df4e2d, and its stages are byte for byte run 28's. The
+clock cost of each run from 25 on is in the table below.
 
 Clock cost
 ----------
