@@ -285,7 +285,7 @@ and was 83.7% in run 25. The estimate's error on long crossbar and lane nets (ab
 cause, and it was not addressed in this release. The threshold swap does not touch it, since
 both sides of the comparison see the same cells.
 
-Three readings on run 28's final database, after the release, locate the error further. All
+Four readings on run 28's final database, after the release, locate the error further. All
 use the correlation check's own global route.
 
 - Nets of 20 um and more are estimated 15% under extraction in the lookup crossbar, 8% under
@@ -293,13 +293,53 @@ use the correlation check's own global route.
   over in the window loader. The layer totals average these out.
 - The tap trees' nets are estimated 40% over extraction (1,604.7 against 1,149.1 fF on 228
   nets), since their global route is 15% longer than their detailed route and they extract at
-  0.140 fF/um against the layer values' 0.17 to 0.19. Only the six trunk nets have the double
-  spacing rule. These nets' extraction was put in place of their estimate, by writing the
-  estimate to SPEF and reading it back merged. Against that round trip alone (702 of 1,000
-  within 25 ps, since the SPEF read differs from the timer's own estimate), the merged
-  parasitics gave 714. The clock estimate is therefore not the cause.
+  0.140 fF/um against the layer values' 0.17 to 0.19. The six trunk nets, the only ones with
+  the double spacing rule, are 42 to 62% over. These nets' extraction was put in place of their
+  estimate, by writing the estimate to SPEF and reading it back merged. Against that round trip
+  alone (702 of 1,000 within 25 ps, since the SPEF read differs from the timer's own
+  estimate), the merged parasitics gave 714, so at these layer values the data paths' error
+  outweighs the clock's.
 - The layer values refitted to run 28 (``make rc-fit``) put every layer within 0.1% and give
   825 of 1,000 (82.5%). They were not committed, because the slack share fell.
+- Every layer's resistance times 1.25 centres the error (mean +0.9 ps, 920 of 1,000), times 1.5
+  overshoots (mean -10.1 ps, 841), and M2 and M3 alone times 1.3 give 918. The estimate's
+  total resistance is already 7 to 22% above extraction in every class of net length, so such
+  a scale does not correct the resistance. It stands in for the capacitance that the estimate
+  misplaces along long nets, which the layer totals cannot carry.
+
+Trial 29r ran the global route, detailed route and ECO round of c6d9f01 from run 28's tree
+database at 4 threads, with every layer's resistance times 1.25 in a working copy of
+``flow/layer_rc.tcl``:
+
+.. table::
+
+   ============== ============ ========== ============ ============
+   stage          setup (ps)   hold (ps)  hold buffers mean arrival
+   ============== ============ ========== ============ ============
+   global route   +14.5        +0.2       1,102        400.7 ps
+   detailed route +25.0        +3.7       1,102        343.9 ps
+   ECO round      +12.8        +6.0       1,105        343.9 ps
+   ============== ============ ========== ============ ============
+
+Before its repair the global route read -1.1 ps (run 28: +24.1 ps). The ECO round's first
+check found 32 slew violations, which run 28's did not, buffered one net and routed 108 nets
+again in 43 min, and the second round swapped thresholds (SLVT 1.39%). The correlation check
+on its ECO database::
+
+   M7            343.6         384.9      -10.7%  FAIL
+   estimate minus extraction: mean +0.3 ps, least -46.2 ps, most +39.4 ps
+   within 25 ps: 943 of 1000 (94.3%), 95% needed, 0 endpoints without an estimate  FAIL
+
+M2 to M6 are within 1.5%. Of the 57 endpoints outside 25 ps, 45 are enables of gate copies
+read 25 to 46 ps pessimistic. The one of these read in full on run 28
+(``clock_gate_copy_966/ENA``) is launched by a register on tap 6 and captured by a gate on
+tap 4; the estimate puts tap 6's clock 52 ps late, tap 4's 37 ps late and the data path 21 ps
+slow. M7 carries 0.3 to 0.4% of the wire, and its error moved from +22.4% (run 27) to -17.7%
+(run 28) and -10.7% (29r) with the few nets that the routers put there.
+
+A resistance scale from a generator, a correction of the clock nets' estimate and the
+handling of M7 make the next attempt. None of them is in the flow. Trial 29r is no sign-off
+run: power, the sign-off command and the other own checks were not run on it.
 
 Leakage at TT before and after the swap was read afterwards with ``report_power`` on the
 detailed route and ECO databases of run 28 (TT libraries, functional constraints, no

@@ -98,6 +98,9 @@ decided something is named in the last column.
    28    2df4e2d    ECO round      +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
    v1.2  2df4e2d    sign-off       +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
    29    2df4e2d    sign-off       +10.6     0          +6.2     0          0     9,660      ``18-clock-groups-at-placement.rst``
+   29r   c6d9f01+   global route   +14.5     0          +0.2     0          --    9,679      ``18-clock-groups-at-placement.rst``
+   29r   c6d9f01+   detailed route +25.0     0          +3.7     0          0     9,679      ``18-clock-groups-at-placement.rst``
+   29r   c6d9f01+   ECO round      +12.8     0          +6.0     0          0     9,679      ``18-clock-groups-at-placement.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -147,7 +150,9 @@ change from 28a's placement. Both went on to the global route at 6 threads. Run 
 signoff`` from a clean checkout of 2df4e2d with an empty build folder, run once from start to
 end. Its ``v1.2`` row is the sign-off command's run in it, with ``--record``. The setup slack of run 28 is +10.6 ps, so release 1.2 spent 17.5 ps of v1.1's
 +28.1 ps, 12.3 ps of it in the ECO round's swap of SLVT cells to LVT. Run 29 is the same
-command from another clean checkout of 2df4e2d, and its stages are byte for byte run 28's. The
+command from another clean checkout of 2df4e2d, and its stages are byte for byte run 28's.
+Trial 29r ran the global route, detailed route and ECO round of c6d9f01 from run 28's tree
+database with every layer's resistance times 1.25 (the plus sign), to judge the estimate. The
 clock cost of each run from 25 on is in the table below.
 
 Clock cost
@@ -188,6 +193,10 @@ stage's estimate; the sign-off command gives the power of a sign-off row.
    28    detailed route 344.4 ps     966          --
    28    ECO round      344.4 ps     966          --
    v1.2  sign-off       344.4 ps     966          8.37 mW
+   29    sign-off       344.4 ps     966          8.37 mW
+   29r   global route   400.7 ps     1,102        --
+   29r   detailed route 343.9 ps     1,102        --
+   29r   ECO round      343.9 ps     1,105        --
    ===== ============== ============ ============ ============
 
 Correlation and margins
@@ -214,6 +223,7 @@ margin. Run 13 had no layer fit.
    v1.1  83.7%        +2.6% (M7)  111.4 against 120  55.6 against 65    45.1 against 40
    27    88.5%        +22.4% (M7) see note           46.9 against 65    27.9 against 40
    v1.2  84.8%        -17.7% (M7) 114.7 against 120  44.0 against 65    31.3 against 40
+   29r   94.3%        -10.7% (M7) --                 --                 see note
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -223,3 +233,6 @@ of run 27 is 433 against 354 fF, 0.35% of the block's wire capacitance.
 
 Run 28 has the gate copies from the placement stage on, so every margin is judged on all
 endpoints. Its M7 figure is 299.7 against 364.2 fF, 0.4% of the block's wire capacitance.
+Trial 29r's correlation was measured on its ECO database with its own resistance values, and
+``make margins`` was not run on it. Its global route read +14.5 ps and its detailed route +25.0
+ps.
