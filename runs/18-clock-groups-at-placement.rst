@@ -330,12 +330,14 @@ on its ECO database::
    estimate minus extraction: mean +0.3 ps, least -46.2 ps, most +39.4 ps
    within 25 ps: 943 of 1000 (94.3%), 95% needed, 0 endpoints without an estimate  FAIL
 
-M2 to M6 are within 1.5%. Of the 57 endpoints outside 25 ps, 45 are enables of gate copies
-read 25 to 46 ps pessimistic. The one of these read in full on run 28
-(``clock_gate_copy_966/ENA``) is launched by a register on tap 6 and captured by a gate on
-tap 4; the estimate puts tap 6's clock 52 ps late, tap 4's 37 ps late and the data path 21 ps
-slow. M7 carries 0.3 to 0.4% of the wire, and its error moved from +22.4% (run 27) to -17.7%
-(run 28) and -10.7% (29r) with the few nets that the routers put there.
+M2 to M6 are within 1.5%. Of the 57 endpoints outside 25 ps, 45 are enables of gate copies read
+25 to 46 ps pessimistic, and 55 are launched on one tap's tree and captured on another's (worst
+path of each, estimate against extraction, on the trial's database). The estimate puts the tap
+buffers' outputs 38 to 53 ps after extraction and the clock pins of these paths 42 to 79 ps
+after, by tap. The enables are launched on taps 6, 0 and 4 (57 to 72 ps late) and captured on
+taps 4, 5 and 2 (42 to 59 ps late), and their data paths read 2 to 38 ps slow. M7 carries 0.3
+to 0.4% of the wire, and its error moved from +22.4% (run 27) to -17.7% (run 28) and -10.7%
+(29r) with the few nets that the routers put there.
 
 A resistance scale from a generator, a correction of the clock nets' estimate and the
 handling of M7 make the next attempt. None of them is in the flow. Trial 29r is no sign-off
