@@ -339,6 +339,10 @@ taps 4, 5 and 2 (42 to 59 ps late), and their data paths read 2 to 38 ps slow. M
 to 0.4% of the wire, and its error moved from +22.4% (run 27) to -17.7% (run 28) and -10.7%
 (29r) with the few nets that the routers put there.
 
+With the differences in launch and capture clock arrival and in the reconvergence credit
+taken out of the worst path of each of the 1,000 endpoints, 957 fall within 25 ps, so the clock
+estimate is most of what the trial leaves.
+
 A resistance scale from a generator, a correction of the clock nets' estimate and the
 handling of M7 make the next attempt. None of them is in the flow. Trial 29r is no sign-off
 run: power, the sign-off command and the other own checks were not run on it.
