@@ -302,9 +302,10 @@ use the correlation check's own global route.
 - The layer values refitted to run 28 (``make rc-fit``) put every layer within 0.1% and give
   825 of 1,000 (82.5%). They were not committed, because the slack share fell.
 - Every layer's resistance times 1.25 centres the error (mean +0.9 ps, 920 of 1,000), times 1.5
-  overshoots (mean -10.1 ps, 841), and M2 and M3 alone times 1.3 give 918. The estimate's
-  total resistance is already 7 to 22% above extraction in every class of net length, so such
-  a scale does not correct the resistance. It stands in for the capacitance that the estimate
+  overshoots (mean -10.1 ps, 841), and M2 and M3 alone times 1.3 give 918. The layer values
+  times the global route's lengths, with the kit's via values, already come to 8 to 28% above
+  the extracted resistance in every class of net length, so such a scale does not correct the
+  resistance. It stands in for the capacitance that the estimate
   misplaces along long nets, which the layer totals cannot carry.
 
 Trial 29r ran the global route, detailed route and ECO round of c6d9f01 from run 28's tree
