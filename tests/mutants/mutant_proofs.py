@@ -19,6 +19,12 @@ def fail(message):
     sys.exit(1)
 
 
+def macro_model():
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set, so the kit's macro model is not found")
+    return os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM", "fakeram_256x64.lib")
+
+
 def replace_once(text, old, new, where):
     if text.count(old) != 1:
         fail(f"{where}: expected exactly one '{old}'")
@@ -56,9 +62,25 @@ def status_count_bit(bit):
     return mutate
 
 
+def lane_busy_without_table(text):
+    return replace_once(text, "route_valid || (|entry_used)", "route_valid", "vrt_projection_lane.sv")
+
+
+def retire_keeps_entry(text):
+    return replace_once(text, "entry_used[queue][entry] <= retire_nack;", "entry_used[queue][entry] <= 1'b1;",
+                        "vrt_lookup_crossbar.sv")
+
+
+def bank_ignores_write(text):
+    return replace_once(text, "assign lookup_ready = ~write_valid;", "assign lookup_ready = 1'b1;",
+                        "vrt_window_bank.sv")
+
+
 # cases
 # A mutant either replaces its file or is read beside it for a miter of the two units.
 LANE_FILES = ["vrt_projection_lane.sv", "vrt_clock_gate.sv"]
+CROSSBAR_FILES = ["vrt_lookup_crossbar.sv", "vrt_clock_gate.sv"]
+WINDOW_FILES = ["vrt_window_bank.sv", "vrt_sram.sv", "vrt_clock_gate.sv"]
 CONFIG_FILES = ["vrt_config.sv", "vrt_clock_gate.sv", "vrt_sync.sv"]
 
 CASES = {
@@ -68,6 +90,20 @@ CASES = {
     "lane-hold-free-pick": dict(
         rtl=LANE_FILES, extra=["lane_hold.sv"], top="vrt_projection_lane", mode="bmc", engine="smtbmc yices",
         depth=40, mutate=("vrt_projection_lane.sv", free_pick_stuck, "replace"), expect="FAIL"),
+    # The crossbar's busy need not cover its input registers and queues, because a lookup held
+    # there keeps a table entry of its lane in use. lane-table and crossbar-hold assume each
+    # other's rules at the lookup ports. That circle is sound because each rule reads only
+    # registers and holds on an idle port.
+    "lane-table": dict(
+        rtl=LANE_FILES, extra=["lookup_outstanding.sv", "lane_table.sv"], top="vrt_projection_lane",
+        mode="prove", engine="smtbmc yices", depth=4, expect="PASS"),
+    "crossbar-hold": dict(
+        rtl=CROSSBAR_FILES, extra=["lookup_outstanding.sv", "lookup_accepted.sv", "crossbar_hold.sv"],
+        top="vrt_lookup_crossbar", options=["-G LANES=3"], mode="prove", engine="smtbmc yices", depth=2,
+        expect="PASS"),
+    "window-reply": dict(
+        rtl=WINDOW_FILES, extra=["lookup_accepted.sv", "window_reply.sv"], top="vrt_window_bank",
+        macro=True, script=["cutpoint -blackbox"], mode="prove", engine="abc pdr", expect="PASS"),
     "config-status-count": dict(
         rtl=CONFIG_FILES, top="vrt_config", mode="prove", engine="abc pdr",
         mutate=("vrt_config.sv", status_count_bit(1), "miter"), expect="PASS"),
@@ -77,6 +113,15 @@ CASES = {
 BAD_CASES = {
     "config-status-count-bit-0": dict(
         CASES["config-status-count"], mutate=("vrt_config.sv", status_count_bit(0), "miter")),
+    "lane-table-busy": dict(
+        CASES["lane-table"], mode="bmc", depth=24,
+        mutate=("vrt_projection_lane.sv", lane_busy_without_table, "replace")),
+    "crossbar-hold-retire": dict(
+        CASES["crossbar-hold"], mode="bmc", depth=24, engine="abc bmc3",
+        mutate=("vrt_lookup_crossbar.sv", retire_keeps_entry, "replace")),
+    "window-reply-ready": dict(
+        CASES["window-reply"], mode="bmc", depth=12, engine="smtbmc yices",
+        mutate=("vrt_window_bank.sv", bank_ignores_write, "replace")),
 }
 
 
@@ -102,9 +147,12 @@ def sby_text(case, sources, miter, timeout):
     if "depth" in case:
         lines.append(f"depth {case['depth']}")
     lines += ["", "[engines]", case["engine"], "", "[script]", f"read_verilog {CLOCK_GATE}"]
+    if case.get("macro"):
+        lines.append(f"read_liberty -lib {macro_model()}")
     top = case["top"]
     tops = f"--top {top} --top {top}_mutant" if miter else f"--top {top}"
-    lines.append(f"read_slang {' '.join(sources)} {tops}")
+    options = "".join(f" {option}" for option in case.get("options", []))
+    lines.append(f"read_slang {' '.join(sources)} {tops}{options}")
 
     # every flop starts at 0, so that a flop without reset holds the same value in both copies
     lines += ["proc", "setundef -init -zero"]
@@ -112,6 +160,7 @@ def sby_text(case, sources, miter, timeout):
         lines += [f"miter -equiv -flatten -make_assert {top} {top}_mutant miter", "hierarchy -top miter"]
     else:
         lines.append(f"prep -top {top}")
+    lines += case.get("script", [])
     return "\n".join(lines) + "\n"
 
 
