@@ -1,4 +1,4 @@
-BACKEND_INPUTS := flow/corners.tcl flow/endpoints.tcl flow/layer_rc.tcl $(SYNTH_SDC) $(FUNC_SDC)
+BACKEND_INPUTS := flow/corners.tcl flow/endpoints.tcl flow/layer_rc.tcl flow/wire_estimate.tcl $(SYNTH_SDC) $(FUNC_SDC)
 
 $(eval $(call openroad_stage,4_cts,flow/cts.tcl flow/clock_cells.tcl flow/clock_slew.tcl flow/port_skew.tcl $(BACKEND_INPUTS),$(BUILD)/3_place.odb,,cts))
 $(eval $(call openroad_stage,5_1_groute,flow/groute.tcl $(BACKEND_INPUTS),$(BUILD)/4_cts.odb,,groute))

@@ -9,7 +9,7 @@ CORRELATION_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 $(CORRELATION)/routed.sha: FORCE
 	@mkdir -p $(@D)
 	@test -f $(ROUTED_DB) || { echo "correlation: $(ROUTED_DB) does not exist" ; exit 1 ; }
-	@{ sha256sum $(ROUTED_DB) flow/rc_fit.tcl flow/load.tcl ; echo '$(ROUTED_DB)' ; } | sha256sum > $@.new
+	@{ sha256sum $(ROUTED_DB) flow/rc_fit.tcl flow/rc_fit.py flow/wire_estimate.tcl flow/load.tcl $(FUNC_SDC) ; echo '$(ROUTED_DB)' ; } | sha256sum > $@.new
 	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; fi
 
 $(CORRELATION)/routed_nets.txt: $(CORRELATION)/routed.sha
@@ -18,14 +18,16 @@ $(CORRELATION)/routed_nets.txt: $(CORRELATION)/routed.sha
 
 # layer values
 rc-fit: $(CORRELATION)/routed_nets.txt
-	python3 flow/rc_fit.py --nets $< --database $(ROUTED_DB) --run "$(RUN_NAME)" --setrc $(PLATFORM_DIR)/setRC.tcl \
+	python3 flow/rc_fit.py --nets $< --delays $(CORRELATION)/routed_delays.txt --stages $(CORRELATION)/routed_stages.txt \
+	  --database $(ROUTED_DB) --run "$(RUN_NAME)" \
+	  --setrc $(PLATFORM_DIR)/setRC.tcl \
 	  --route-layers $$(tclsh <<< 'source $(TECH_DIR)/technology.tcl ; puts [lrange $$tech_signal_layers 1 end]') \
 	  --output flow/layer_rc.tcl | tee $(CORRELATION)/rc_fit.txt
 
 # estimate against extraction
 # the bad case raises the M3 capacitance by 20% and must fail
 define correlation_tables
-$(1)/estimate_nets.txt: $(CORRELATION)/routed_nets.txt $(2) flow/correlation.tcl flow/endpoints.tcl flow/corners.tcl $(FUNC_SDC)
+$(1)/estimate_nets.txt: $(CORRELATION)/routed_nets.txt $(2) flow/correlation.tcl flow/wire_estimate.tcl flow/endpoints.tcl flow/corners.tcl $(FUNC_SDC)
 	@mkdir -p $(1)
 	ROUTED_DB=$(ROUTED_DB) ROUTED_SPEF=$(CORRELATION)/routed.spef LAYER_RC=$(2) CORRELATION_DIR=$(1) \
 	  $(CORRELATION_OPENROAD) flow/correlation.tcl 2>&1 | grep -v 'STA-1212' | tee $(1)/correlation.log

@@ -43,9 +43,15 @@ def main():
 
     routed_header, routed = read_table(arguments.routed)
     estimate_header, estimate = read_table(arguments.estimate)
-    _, layer_values = read_table(arguments.layers)
     layers = [name.split("_")[1] for name in routed_header if name.startswith("routed_M")]
-    if layers != estimate_header[3:] or set(layers) != set(layer_values):
+    # layer values by class of net: data, and the clock nets of each routing rule
+    layer_header, layer_rows = read_nets(arguments.layers)
+    if layer_header != ["class", "layer", "resistance", "capacitance"]:
+        sys.exit(f"correlation: {arguments.layers} is not a table of layer values by class")
+    layer_values = {}
+    for row in layer_rows:
+        layer_values.setdefault(row["class"], {})[row["layer"]] = float(row["capacitance"])
+    if layers != estimate_header[3:] or any(set(layers) != set(values) for values in layer_values.values()):
         sys.exit("correlation: the tables list different layers")
     if set(routed) != set(estimate):
         sys.exit(f"correlation: {len(set(routed) ^ set(estimate))} nets are in one table only")
@@ -61,7 +67,13 @@ def main():
     estimate_lengths = numpy.array([[float(estimate[name][layer]) for layer in layers] for name in names])
     extracted = numpy.array([float(routed[name]["capacitance"]) for name in names])
     estimated = numpy.array([float(estimate[name]["estimated"]) for name in names])
-    capacitance = numpy.array([float(layer_values[layer]["capacitance"]) for layer in layers])
+    # the class whose values the estimate gave each net: a clock net's routing
+    # rule, as flow/wire_estimate.tcl assigns it, or data
+    classes = ["data" if routed[name]["class"] == "-" else routed[name]["class"] for name in names]
+    unknown = set(classes) - set(layer_values)
+    if unknown:
+        sys.exit(f"correlation: no layer values for the nets of class {' '.join(sorted(unknown))}")
+    capacitance = numpy.array([[layer_values[net_class][layer] for layer in layers] for net_class in classes])
 
     # extracted capacitance by layer
     # extraction gives one wire capacitance a net, which is shared out among
@@ -99,6 +111,15 @@ def main():
     lines.append(f"{len(names)} nets, {int((~shared).sum())} of them without routed length on a layer; "
                  f"the timer's estimate totals {estimated.sum():.1f} fF, "
                  f"extraction {extracted.sum():.1f} fF")
+    lines.append("")
+    lines.append("wire capacitance by class of net, the timer's estimate against extraction")
+    lines.append("")
+    lines.append("class          nets  estimated fF  extracted fF  difference")
+    for net_class in sorted(set(classes)):
+        members = numpy.array([value == net_class for value in classes])
+        estimate_total, extract_total = estimated[members].sum(), extracted[members].sum()
+        lines.append(f"{net_class:12s} {int(members.sum()):6d} {estimate_total:13.1f} {extract_total:13.1f} "
+                     f"{100 * (estimate_total / extract_total - 1):+10.1f}%")
     lines.append("")
 
     # endpoint slack

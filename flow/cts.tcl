@@ -17,14 +17,17 @@ source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
 # wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
 source flow/layer_rc.tcl
+source flow/wire_estimate.tcl
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 
 # clock wires
 # the platform estimates clock wires at 51 ohm/um, three times what the tree's
-# own layers give
-set clock_layers {M5 M6}
-set_wire_rc -clock -layers $clock_layers
+# own layers give; the tree takes the clock nets' own values on M4 and M5,
+# which carry 27% of the clock wire in the global route of trial 29r and
+# nearly all that is not a leaf's M2 and M3 (flow/wire_estimate.tcl)
+set clock_layers {M4 M5}
+set_clock_wire_values $clock_layers
 
 # logic band between the macro rows
 set core [$block getCoreArea]

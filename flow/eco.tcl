@@ -20,7 +20,8 @@ source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
 # wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
 source flow/layer_rc.tcl
-set_wire_rc -clock -layers {M5 M6}
+source flow/wire_estimate.tcl
+set_clock_wire_values {M4 M5}
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 

@@ -11,7 +11,8 @@ source $platform_dir/setRC.tcl
 # the layer values fitted to this block's extraction replace the kit's for
 # wires (doc/plan.rst, Wire estimates); vias and M8, M9 keep the kit's
 source flow/layer_rc.tcl
-set_wire_rc -clock -layers {M5 M6}
+source flow/wire_estimate.tcl
+set_clock_wire_values {M4 M5}
 set_dont_use $tech_dont_use
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 
@@ -31,9 +32,9 @@ global_route \
 # the constraints are read again on the routed estimate, so that the port
 # budgets count from the register nearest the mean arrival on these wires
 # (flow/cts.tcl)
-estimate_parasitics -global_routing
+estimate_wires
 read_flow_constraints
-estimate_parasitics -global_routing
+estimate_wires
 report_stage groute_before_repair
 source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/5_1_groute_before_repair_endpoints.txt 0 flow
@@ -57,7 +58,7 @@ check_placement -verbose
 # this only confirms that nothing is reported
 check_antennas
 
-estimate_parasitics -global_routing
+estimate_wires
 report_stage groute
 
 save_stage $::env(BUILD)/5_1_groute.odb
@@ -66,7 +67,7 @@ source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/5_1_groute_endpoints.txt 0
 
 # wires of the estimate, for the clock pin slew at TT (flow/clock_slew.tcl)
-estimate_parasitics -global_routing -spef_file $::env(BUILD)/5_1_groute_estimate.spef
+estimate_wires $::env(BUILD)/5_1_groute_estimate.spef
 
 # congestion map
 # the picture comes last, since a session has been seen to end after it

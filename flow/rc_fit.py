@@ -69,13 +69,163 @@ def fit_layers(layers, lengths, capacitance, resistance=None, least_share=0.01, 
     return values, share, [layers[index] for index in fitted], capacitance_error, resistance_error
 
 
+def layer_groups(layers, share, least_share):
+    # a layer that carries under the least share of the wire cannot be fitted
+    # on its own and takes the value of the nearest fitted layer, above where
+    # there is one
+    fitted = [index for index, value in enumerate(share) if value >= least_share]
+    if not fitted:
+        sys.exit("rc fit: no layer carries wire")
+    groups = {layers[index]: [layers[index]] for index in fitted}
+    for index in range(len(layers)):
+        if index in fitted:
+            continue
+        above = [upper for upper in fitted if upper > index]
+        below = [lower for lower in reversed(fitted) if lower < index]
+        groups[layers[(above or below)[0]]].append(layers[index])
+    return groups
+
+
+def read_delays(path, layers):
+    header, rows = read_nets(path)
+    if header[:5] != ["net", "load", "class", "extracted", "vias"] or header[5:] != layers:
+        sys.exit(f"rc fit: {path} does not list the layers of the nets table")
+    return rows
+
+
+def capacitance_by_class(layers, nets, least_share):
+    # capacitance by layer totals
+    # a fit over nets weighs every net alike, so the many short M2 nets set the
+    # values and a layer's total came out 35% off (runs/10). Each net's
+    # extracted capacitance is shared out among its layers in proportion to its
+    # routed length on each, weighted by a fit over all nets, and a layer's
+    # value is its share over the length that the global route puts on it,
+    # for each class of net alone: the data nets, and the clock nets of each
+    # routing rule, which have other neighbours and spacing
+    routed = numpy.array([[float(net[f"routed_{name}"]) for name in layers] for net in nets])
+    routed_global = numpy.array([[float(net[f"global_{name}"]) for name in layers] for net in nets])
+    capacitance = numpy.array([float(net["capacitance"]) for net in nets])
+    reference, _, _, _, _ = fit_layers(layers, routed, capacitance, None, least_share)
+    weights = routed * numpy.array([reference[name][1] for name in layers])
+    totals = weights.sum(axis=1)
+    shared = totals > 0
+    shares = numpy.zeros_like(weights)
+    shares[shared] = weights[shared] / totals[shared, None] * capacitance[shared, None]
+    classes = {}
+    for net_class in sorted(set(net_class_of(net) for net in nets)):
+        members = numpy.array([net_class_of(net) == net_class for net in nets])
+        extracted = shares[members].sum(axis=0)
+        length = routed_global[members].sum(axis=0)
+        classes[net_class] = {name: extracted[index] / length[index]
+                              for index, name in enumerate(layers) if length[index] > 0 and extracted[index] > 0}
+    if "data" not in classes:
+        sys.exit("rc fit: no routed data net")
+    # a layer without global route in a class takes the data value, and a data
+    # layer without one the value of the nearest layer that has one
+    data = classes["data"]
+    share = numpy.array([routed_global[:, index].sum() for index in range(len(layers))])
+    for group, members in layer_groups(layers, share / share.sum(), 1e-9).items():
+        for name in members:
+            data.setdefault(name, data[group])
+    for net_class, values in classes.items():
+        for name in layers:
+            values.setdefault(name, data[name])
+    return classes
+
+
+def net_class_of(net):
+    return "data" if net["class"] == "-" else net["class"]
+
+
+def fit_delays(layers, rows, groups):
+    # resistance on wire delays
+    # each extracted Elmore delay less the estimate's delay through the vias
+    # is fitted as the sum over layer groups of the group's resistance times
+    # the group's coefficient, least squares in ps, so that the longer delays,
+    # which decide timing, weigh the most
+    extracted = numpy.array([float(row["extracted"]) - float(row["vias"]) for row in rows])
+    names = list(groups)
+    coefficients = numpy.array([[sum(float(row[layer]) for layer in groups[name]) for name in names] for row in rows])
+    values, _, rank, _ = numpy.linalg.lstsq(coefficients, extracted, rcond=None)
+    if rank < len(names):
+        sys.exit("rc fit: the wire delays do not determine every layer")
+    estimate = coefficients @ values + numpy.array([float(row["vias"]) for row in rows])
+    full = numpy.array([float(row["extracted"]) for row in rows])
+    error = numpy.sqrt(numpy.sum((full - estimate)**2) / numpy.sum(full**2))
+    resistance = {}
+    for name, value in zip(names, values):
+        for layer in groups[name]:
+            resistance[layer] = value
+    return resistance, error
+
+
+def fit_stages(path, base_values, groups):
+    # resistance on stage delays
+    # A path's delay is the sum of its stages, so a bias of the estimate's
+    # stage delays adds up along a path while their scatter averages out. The
+    # wire delays set the ratios between the layers' resistance, and one
+    # factor on all of them is taken so that the estimate's stage delays
+    # (driving cell and wire) are unbiased over every load of the data nets:
+    # the mean extracted stage delay less the estimate's at the wire delay
+    # fit, over the mean change that a change of the factor gives, from the
+    # pass that raised every layer's resistance by the step.
+    with open(path) as stream:
+        first = stream.readline().split()
+    if len(first) < 2 or first[-2] != "step":
+        sys.exit(f"rc fit: {path} does not give the step of its passes")
+    step = float(first[-1])
+    header, rows = read_nets(path)
+    names = list(groups)
+    if header != ["net", "load", "extracted", "base", "raised"]:
+        sys.exit(f"rc fit: {path} is not a table of stage delays")
+    extracted = numpy.array([float(row["extracted"]) for row in rows])
+    base = numpy.array([float(row["base"]) for row in rows])
+    # change of each stage delay for a change of the factor by one
+    sensitivity = (numpy.array([float(row["raised"]) for row in rows]) - base) / step
+    if sensitivity.mean() <= 0:
+        sys.exit("rc fit: the stage delays do not grow with the wire resistance")
+    factor = 1 + (extracted - base).mean() / sensitivity.mean()
+    estimate = base + (factor - 1) * sensitivity
+    errors = (numpy.sqrt(numpy.mean((base - extracted)**2)), numpy.sqrt(numpy.mean((estimate - extracted)**2)),
+              numpy.mean(base - extracted), numpy.mean(estimate - extracted))
+    resistance = {}
+    for name in names:
+        for layer in groups[name]:
+            resistance[layer] = factor * base_values[name]
+    return resistance, len(rows), factor, errors
+
+
+def clock_table(classes, clock_resistance, layers):
+    lines = ["set clock_layer_rc {"]
+    for net_class, values in classes.items():
+        if net_class == "data":
+            continue
+        pairs = " ".join(f"{name} {{{clock_resistance[name]:.5e} {values[name]:.5e}}}" for name in layers)
+        lines.append(f"  {net_class} {{{pairs}}}")
+    lines.append("}")
+    return "\n".join(lines) + "\n"
+
+
+def write_capacitance_values(path, classes, layers):
+    with open(path, "w") as stream:
+        stream.write("# generated by flow/rc_fit.py, capacitance by class of net for the delay passes of flow/rc_fit.tcl\n")
+        stream.write("set fit_capacitance {\n")
+        for net_class, values in classes.items():
+            stream.write(f"  {net_class} {{{' '.join(f'{name} {values[name]:.5e}' for name in layers)}}}\n")
+        stream.write("}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--nets", required=True)
-    parser.add_argument("--database", required=True)
-    parser.add_argument("--run", required=True)
+    parser.add_argument("--delays")
+    parser.add_argument("--database")
+    parser.add_argument("--run")
     parser.add_argument("--setrc", required=True)
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output")
+    parser.add_argument("--capacitance-values")
+    parser.add_argument("--wire-delay-values")
+    parser.add_argument("--stages")
     parser.add_argument("--route-layers", required=True, nargs="+")
     parser.add_argument("--least-share", type=float, default=0.01)
     parser.add_argument("--route", choices=["global", "routed"], default="global")
@@ -88,6 +238,13 @@ def main():
     missing = [cut for cut in cuts if cut not in kit_vias]
     if missing:
         sys.exit(f"rc fit: {arguments.setrc} gives no resistance for {' '.join(missing)}")
+    classes = capacitance_by_class(layers, nets, arguments.least_share)
+    if arguments.capacitance_values:
+        write_capacitance_values(arguments.capacitance_values, classes, layers)
+        return
+    for option in ("delays",) if arguments.wire_delay_values else ("delays", "stages", "database", "run", "output"):
+        if getattr(arguments, option) is None:
+            sys.exit(f"rc fit: --{option} is needed for the layer values")
 
     # lengths of the global route
     # the estimate multiplies these values by the global route's own lengths,
@@ -99,51 +256,67 @@ def main():
     capacitance = numpy.array([float(net["capacitance"]) for net in nets])
     resistance = numpy.array([float(net["resistance"]) for net in nets]) / 1000.0
     clock = numpy.array([net["type"] == "clock" for net in nets])
+    data = numpy.array([net_class_of(net) == "data" for net in nets])
 
-    # capacitance and resistance by layer
-    # extraction takes the kit's via resistance, so the vias are taken out of
-    # each net's resistance and keep the kit's values. The estimate leaves the
-    # via from each pin up to the lowest routing layer hanging from the pin's
-    # node instead of in series with it (15,577 of 32,677 via resistors on the
-    # worst paths of run 14), so that via stays in the resistance fitted to the
-    # wire, which the pin's own wire on that layer carries.
+    # resistance on extracted resistance, for comparison
+    # the earlier objective: each data net's extracted resistance less the
+    # kit's vias, least squares over nets weighted by extracted capacitance.
+    # The estimate leaves the via from each pin up to the lowest routing layer
+    # hanging from the pin's node instead of in series with it, so that via
+    # stays in the resistance fitted to the wire.
     if arguments.route_layers[0] not in layers[1:]:
         sys.exit(f"rc fit: {arguments.route_layers[0]} is not a layer above the lowest of {' '.join(layers)}")
     pin_cut = cuts[layers.index(arguments.route_layers[0]) - 1]
     via_resistance = numpy.array([0.0 if cut == pin_cut else kit_vias[cut] for cut in cuts])
-    # nets weighted by capacitance
-    # a net's wire delay grows with its resistance times its capacitance, and a
-    # fit over nets alone is set by the many short nets, whose resistance
-    # delays little; on run 14 it left the worst paths' buffer nets of 17 and
-    # more loads 13% short of their extracted resistance to the load
-    values, share, fitted, capacitance_error, resistance_error = fit_layers(
-        layers, lengths, capacitance, resistance - vias @ via_resistance, arguments.least_share, capacitance)
-    # capacitance by layer totals
-    # a fit over nets weighs every net alike, so the many short M2 nets set the
-    # values and a layer's total came out 35% off (runs/10). Each net's
-    # extracted capacitance is shared out among its layers in proportion to its
-    # routed length on each, weighted by that fit, and a layer's value is its
-    # share over the length that the global route puts on it.
-    routed_lengths = numpy.array([[float(net[f"routed_{name}"]) for name in layers] for net in nets])
-    reference, _, _, _, _ = fit_layers(layers, routed_lengths, capacitance, None, arguments.least_share)
-    weights = routed_lengths * numpy.array([reference[name][1] for name in layers])
-    totals = weights.sum(axis=1)
-    shared = totals > 0
-    extracted_by_layer = (weights[shared] / totals[shared, None] * capacitance[shared, None]).sum(axis=0)
-    global_by_layer = lengths.sum(axis=0)
-    # a layer with too little wire for the fit over nets still has a total
-    for index, name in enumerate(layers):
-        if global_by_layer[index] > 0 and extracted_by_layer[index] > 0:
-            values[name] = (values[name][0], extracted_by_layer[index] / global_by_layer[index])
-    capacitance_error = numpy.sqrt(numpy.sum((capacitance - lengths @ numpy.array([values[name][1] for name in layers]))**2)
-                                   / numpy.sum(capacitance**2))
+    resistance_values, share, _, _, resistance_error = fit_layers(
+        layers, lengths[data], capacitance[data], resistance[data] - vias[data] @ via_resistance,
+        arguments.least_share, capacitance[data])
 
-    for name, (r, c) in values.items():
-        if r <= 0 or c <= 0:
-            sys.exit(f"rc fit: {name} fits to {r:.4g} kohm/um and {c:.4g} fF/um, which is not physical")
+    # resistance on wire delays, data nets and clock nets apart
+    delay_rows = read_delays(arguments.delays, layers)
+    families = {"data": [row for row in delay_rows if row["class"] == "data"],
+                "clock": [row for row in delay_rows if row["class"] != "data"]}
+    delay_values = {}
+    delay_errors = {}
+    family_shares = {}
+    for family, rows in families.items():
+        if not rows:
+            sys.exit(f"rc fit: no wire delay of the {family} nets")
+        members = data if family == "data" else ~data
+        family_share = lengths[members].sum(axis=0) / lengths[members].sum()
+        family_shares[family] = family_share
+        groups = layer_groups(layers, family_share, arguments.least_share)
+        delay_values[family], delay_errors[family] = fit_delays(layers, rows, groups)
+        for name, value in delay_values[family].items():
+            if value <= 0:
+                sys.exit(f"rc fit: {name} fits to {value:.4g} kohm/um on the {family} wire delays, which is not physical")
+    for net_class, values in classes.items():
+        for name, value in values.items():
+            if value <= 0:
+                sys.exit(f"rc fit: {name} fits to {value:.4g} fF/um for the {net_class} nets, which is not physical")
+    data_groups = layer_groups(layers, family_shares["data"], arguments.least_share)
+    if arguments.wire_delay_values:
+        with open(arguments.wire_delay_values, "w") as stream:
+            stream.write("# generated by flow/rc_fit.py, data resistance on wire delays for the stage passes of flow/rc_fit.tcl\n")
+            data_resistance = delay_values["data"]
+            resistance_list = " ".join(f"{name} {data_resistance[name]:.6e}" for name in layers)
+            group_list = " ".join(f"{name} {{{' '.join(members)}}}" for name, members in data_groups.items())
+            stream.write(f"set fit_resistance {{{resistance_list}}}\n")
+            stream.write(f"set fit_groups {{{group_list}}}\n")
+            stream.write(clock_table(classes, delay_values["clock"], layers))
+        return
+
+    # resistance on stage delays, data nets
+    wire_delay_values = dict(delay_values["data"])
+    stage_values, stage_count, stage_factor, stage_errors = fit_stages(
+        arguments.stages, {name: wire_delay_values[name] for name in data_groups}, data_groups)
+    for name, value in stage_values.items():
+        if value <= 0:
+            sys.exit(f"rc fit: {name} fits to {value:.4g} kohm/um on the stage delays, which is not physical")
+    delay_values["data"] = stage_values
 
     # single values for the placement estimate
-    # each is the extracted total over the routed length of its nets
+    # each is the extracted total over the global route's length of its nets
     total_length = lengths.sum(axis=1)
     wire = {}
     for kind, members in (("signal", ~clock), ("clock", clock)):
@@ -152,31 +325,50 @@ def main():
         length = total_length[members].sum()
         wire[kind] = (resistance[members].sum() / length, capacitance[members].sum() / length)
 
-    database = os.path.relpath(arguments.database)
+    data_share = family_shares["data"]
+    fitted = layer_groups(layers, data_share, arguments.least_share)
+    database = os.path.basename(arguments.database)
     with open(arguments.output, "w") as stream:
         stream.write(f"# generated by flow/rc_fit.py from the extraction of {database} of {arguments.run}, do not edit\n")
         stream.write(f"# fitted against the lengths of the {route} route\n")
-        stream.write(f"# capacitance by layer totals, within {100 * capacitance_error:.1f}% rms, resistance weighted by capacitance, within {100 * resistance_error:.1f}% rms\n")
-        stream.write(f"# {pin_cut} resistance in the fitted wire, since the estimate leaves the pin vias out of the path\n")
-        for name in layers:
-            r, c = values[name]
-            source = "" if name in fitted else f" ;# {100 * share[layers.index(name)]:.2f}% of the wire, resistance not fitted"
+        stream.write("# capacitance by layer totals of each class of net; data resistance by least squares on the\n")
+        stream.write(f"# extracted wire delays, times {stage_factor:.3f} so that the stage delays of {stage_count} loads are "
+                     f"unbiased (mean {stage_errors[2]:+.2f} -> {stage_errors[3]:+.2f} ps);\n")
+        stream.write(f"# clock resistance by least squares on the extracted wire delays of the clock nets\n")
+        stream.write("# vias at the kit's resistance; the estimate lumps each pin's via with the pin's wire, which the fitted delays carry\n")
+        for index, name in enumerate(layers):
+            r, c = delay_values["data"][name], classes["data"][name]
+            source = "" if name in fitted else f" ;# {100 * data_share[index]:.2f}% of the wire, resistance not fitted"
             stream.write(f"set_layer_rc -layer {name} -resistance {r:.5e} -capacitance {c:.5e}{source}\n")
         for cut in cuts:
             stream.write(f"set_layer_rc -via {cut} -resistance {kit_vias[cut]:.5e}\n")
         for kind in ("signal", "clock"):
             r, c = wire[kind]
             stream.write(f"set_wire_rc -{kind} -resistance {r:.5e} -capacitance {c:.5e}\n")
+        stream.write("# clock nets by routing rule, estimated on their own values by flow/wire_estimate.tcl\n")
+        stream.write(clock_table(classes, delay_values["clock"], layers))
 
-    print(f"rc fit: {len(nets)} nets, {int(clock.sum())} of them clock nets")
-    print("layer  share  resistance kohm/um  capacitance fF/um")
+    print(f"rc fit: {len(nets)} nets, {int(clock.sum())} of them clock nets, "
+          f"{len(families['data'])} data and {len(families['clock'])} clock wire delays")
+    print("data nets: layer  share  resistance kohm/um in the table, on wire delays, on resistance;  capacitance fF/um")
     for index, name in enumerate(layers):
-        r, c = values[name]
-        print(f"{name:5s} {100 * share[index]:5.1f}%  {r:18.5e}  {c:17.5e}")
+        print(f"{name:5s} {100 * data_share[index]:5.1f}%  {delay_values['data'][name]:12.5e}  "
+              f"{wire_delay_values[name]:12.5e}  {resistance_values[name][0]:12.5e}  {classes['data'][name]:12.5e}")
+    print(f"rc fit: stage delays on {stage_count} loads, rms {stage_errors[0]:.2f} ps and mean {stage_errors[2]:+.2f} ps "
+          f"at the wire delay fit, rms {stage_errors[1]:.2f} ps and mean {stage_errors[3]:+.2f} ps at {stage_factor:.3f} times it (linearised)")
+    for net_class, values in classes.items():
+        if net_class == "data":
+            continue
+        members = numpy.array([net_class_of(net) == net_class for net in nets])
+        print(f"clock nets of rule {net_class} ({int(members.sum())} nets): layer  share  resistance on delays  capacitance")
+        class_share = lengths[members].sum(axis=0) / lengths[members].sum()
+        for index, name in enumerate(layers):
+            print(f"{name:5s} {100 * class_share[index]:5.1f}%  {delay_values['clock'][name]:12.5e}  {values[name]:12.5e}")
     for kind in ("signal", "clock"):
         r, c = wire[kind]
-        print(f"{kind:6s}        {r:18.5e}  {c:17.5e}")
-    print(f"rc fit: capacitance within {100 * capacitance_error:.1f}% rms, resistance weighted by capacitance within {100 * resistance_error:.1f}% rms")
+        print(f"{kind:6s} placement  {r:12.5e}  {c:12.5e}")
+    print(f"rc fit: wire delays within {100 * delay_errors['data']:.1f}% rms (data) and {100 * delay_errors['clock']:.1f}% (clock); "
+          f"resistance on extracted resistance within {100 * resistance_error:.1f}% rms")
     print(f"rc fit: wrote {arguments.output}")
 
 

@@ -1,0 +1,167 @@
+# wire estimates of the global route, with clock nets estimated on their own
+# values (doc/plan.rst, Wire estimates)
+#
+# The estimate of the global route applies one resistance and capacitance a
+# layer to every net. Clock nets are routed with other neighbours, and the
+# trunk nets with twice the spacing, so flow/layer_rc.tcl gives each class of
+# clock net, named by its routing rule, values of its own in clock_layer_rc.
+# estimate_wires estimates every net once for each
+# class with that class's values, keeps the reduced wire models (pi model at
+# the driver and Elmore delay to each load) of that class's nets for every
+# corner, estimates
+# every net again with the data values and puts the kept models back.
+
+# clock nets by routing rule
+# a clock net is one that the clock tree marks as such; its class is the name
+# of its non-default rule, or default
+proc clock_net_classes {} {
+  set classes {}
+  foreach db_net [[ord::get_db_block] getNets] {
+    if { [$db_net getSigType] != "CLOCK" } {
+      continue
+    }
+    set rule [$db_net getNonDefaultRule]
+    set class [expr { $rule == "NULL" ? "default" : [$rule getName] }]
+    dict lappend classes $class [$db_net getName]
+  }
+  return $classes
+}
+
+# layer values in place, in kohm and fF a micron
+proc current_layer_values {} {
+  set values {}
+  set corner [sta::cmd_scene]
+  foreach name $::tech_signal_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    dict set values $name [list [expr { [est::layer_resistance $layer $corner] * 1e-9 }] \
+      [expr { [est::layer_capacitance $layer $corner] * 1e9 }]]
+  }
+  return $values
+}
+
+proc apply_layer_values {values} {
+  dict for {layer rc} $values {
+    lassign $rc resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
+
+# reduced models of the named nets on every corner, rise and fall, min and max
+proc keep_wire_models {names} {
+  set kept {}
+  set scene [sta::cmd_scene]
+  foreach corner [sta::scenes] {
+    sta::set_cmd_scene $corner
+    foreach name $names {
+      set net [sta::find_net $name]
+      if { $net == "NULL" } {
+        error "estimate_wires: net $name is not in the timer"
+      }
+      set drivers [sta::net_driver_pins $net]
+      if { [llength $drivers] != 1 } {
+        continue
+      }
+      set driver [lindex $drivers 0]
+      foreach rf {rise fall} {
+        foreach min_max {max min} {
+          set pi [sta::find_pi_elmore $driver $rf $min_max]
+          if { [llength $pi] != 3 } {
+            continue
+          }
+          set elmores {}
+          foreach load [sta::net_load_pins $net] {
+            set elmore [sta::find_elmore $driver $load $rf $min_max]
+            if { $elmore != "" } {
+              lappend elmores $load $elmore
+            }
+          }
+          lappend kept [list $corner $driver $rf $min_max $pi $elmores]
+        }
+      }
+    }
+  }
+  sta::set_cmd_scene $scene
+  return $kept
+}
+
+proc restore_wire_models {kept} {
+  set scene [sta::cmd_scene]
+  foreach model $kept {
+    lassign $model corner driver rf min_max pi elmores
+    sta::set_cmd_scene $corner
+    lassign $pi c2 rpi c1
+    sta::set_pi_model_cmd $driver $rf $min_max $c2 $rpi $c1
+    foreach {load elmore} $elmores {
+      sta::set_elmore_cmd $driver $load $rf $min_max $elmore
+    }
+  }
+  sta::set_cmd_scene $scene
+}
+
+# estimate of the global route
+# spef_file, where given, is written in the pass of the default clock class,
+# so that it holds the clock nets, which the clock pin slew reads from it, on
+# their own values; its data and trunk nets carry that class's values
+proc estimate_wires {{spef_file ""}} {
+  if { ![info exists ::clock_layer_rc] } {
+    error "estimate_wires: flow/layer_rc.tcl gives no clock_layer_rc"
+  }
+  set data_values [current_layer_values]
+  set classes {}
+  dict for {class names} [clock_net_classes] {
+    if { ![dict exists $::clock_layer_rc $class] } {
+      error "estimate_wires: flow/layer_rc.tcl gives no values for clock nets of rule $class"
+    }
+    dict set classes $class [list [dict get $::clock_layer_rc $class] $names]
+  }
+  set kept {}
+  set counts {}
+  dict for {class entry} $classes {
+    lassign $entry values names
+    apply_layer_values $data_values
+    apply_layer_values $values
+    if { $class == "default" && $spef_file != "" } {
+      estimate_parasitics -global_routing -spef_file $spef_file
+    } else {
+      estimate_parasitics -global_routing
+    }
+    set models [keep_wire_models $names]
+    lappend counts "$class [llength $names]"
+    set kept [concat $kept $models]
+  }
+  apply_layer_values $data_values
+  estimate_parasitics -global_routing
+  restore_wire_models $kept
+  puts "estimate_wires: clock nets on their own values, [join $counts {, }]"
+}
+
+# placement estimate of clock wires
+# from the tree on, the placement estimate gives clock wires the mean of the
+# default clock class's values on the named layers, horizontal and vertical
+# apart, as set_wire_rc -layers does with the data values
+proc set_clock_wire_values {layers} {
+  if { ![info exists ::clock_layer_rc] || ![dict exists $::clock_layer_rc default] } {
+    error "set_clock_wire_values: flow/layer_rc.tcl gives no values for the default clock nets"
+  }
+  set sums {}
+  foreach name $layers {
+    set direction [[[ord::get_db_tech] findLayer $name] getDirection]
+    if { $direction ni {HORIZONTAL VERTICAL} } {
+      error "set_clock_wire_values: $name has no preferred direction"
+    }
+    lassign [dict get $::clock_layer_rc default $name] resistance capacitance
+    dict lappend sums $direction [list $resistance $capacitance]
+  }
+  set options {}
+  foreach {direction prefix} {HORIZONTAL h VERTICAL v} {
+    if { ![dict exists $sums $direction] } {
+      error "set_clock_wire_values: no [string tolower $direction] layer in $layers"
+    }
+    set values [dict get $sums $direction]
+    set count [llength $values]
+    set resistance [expr { [tcl::mathop::+ {*}[lmap value $values { lindex $value 0 }]] / $count }]
+    set capacitance [expr { [tcl::mathop::+ {*}[lmap value $values { lindex $value 1 }]] / $count }]
+    lappend options -${prefix}_resistance $resistance -${prefix}_capacitance $capacitance
+  }
+  set_wire_rc -clock {*}$options
+}
