@@ -74,10 +74,7 @@ if { [dict size $rows] != $routed } {
   error "rc fit: [dict size $rows] of $routed routed nets found by the timer"
 }
 
-# wire delays
-# the Elmore delay from a net's driver to each of its loads, in ps, rising,
-# on the reduced wire model that the timer makes of the net's parasitics,
-# load pin capacitance included
+# Elmore delay to each load, ps
 proc wire_delays {names} {
   set delays {}
   foreach name $names {
@@ -97,11 +94,8 @@ proc wire_delays {names} {
   return $delays
 }
 
-# stage delays
-# for each load of a data net, the largest delay of the arcs into the net's
-# driver plus the largest delay of the wire to the load, in ps, late: the
-# driving cell's delay, which its load and the wire's resistance set, and the
-# wire's own delay
+# stage delay to each load, ps
+# the largest late delay of the arcs into the driver plus that of the wire
 proc largest_arc_delay {vertex} {
   set largest ""
   set edges [$vertex in_edge_iterator]
@@ -187,14 +181,10 @@ dict for {name row} $rows {
 close $stream
 puts "rc fit: [dict size $rows] routed nets to $output_dir/routed_nets.txt"
 
-# wire delays of the estimate against each layer's resistance
-# A net's Elmore delay is linear in each layer's resistance at fixed
-# capacitance. Each class of net (data, and the clock nets of every routing
-# rule) is estimated on the global route with the capacitance that the fit
-# gives it, once with no wire resistance but the vias', and once for each
-# layer with 1 kohm/um on that layer alone. The delay of a layer's pass less
-# that of the first is the layer's coefficient, in ps a kohm/um, from which
-# flow/rc_fit.py fits the resistance to the extracted delays.
+# Elmore delays against each layer's resistance
+# An Elmore delay is linear in each layer's resistance at fixed capacitance,
+# so each class of net is estimated with its fitted capacitance once with only
+# the vias' resistance and once with 1 kohm/um on each layer alone.
 set tiny 1e-9
 set values_file $output_dir/capacitance_values.tcl
 exec python3 flow/rc_fit.py --nets $output_dir/routed_nets.txt --setrc $platform_dir/setRC.tcl \
@@ -241,13 +231,10 @@ dict for {class names} $class_nets {
 close $stream
 puts "rc fit: wire delays to $output_dir/routed_delays.txt"
 
-# stage delays of the estimate against the data resistance
-# The data nets are estimated with the data capacitance and the resistance
-# fitted to the wire delays, then with every layer's resistance raised by the
-# step; the clock nets take their own values throughout (flow/wire_estimate.tcl),
-# so that the registers' clock pins see the clock slews of the flow's
-# estimate. flow/rc_fit.py takes the factor on the resistance that makes the
-# stage delays unbiased from the two passes.
+# stage delays against the data resistance
+# at the wire delay fit and with every layer raised by the step, with the
+# clock nets on their own values so that the registers see the flow's clock
+# slews
 set step 0.4
 set values_file $output_dir/resistance_values.tcl
 exec python3 flow/rc_fit.py --nets $output_dir/routed_nets.txt --delays $output_dir/routed_delays.txt \

@@ -1,19 +1,10 @@
-# wire estimates of the global route, with clock nets estimated on their own
-# values (doc/plan.rst, Wire estimates)
-#
-# The estimate of the global route applies one resistance and capacitance a
-# layer to every net. Clock nets are routed with other neighbours, and the
-# trunk nets with twice the spacing, so flow/layer_rc.tcl gives each class of
-# clock net, named by its routing rule, values of its own in clock_layer_rc.
-# estimate_wires estimates every net once for each
-# class with that class's values, keeps the reduced wire models (pi model at
-# the driver and Elmore delay to each load) of that class's nets for every
-# corner, estimates
-# every net again with the data values and puts the kept models back.
+# global route estimate with the clock nets on their own values
+# The estimate gives every net one value a layer, so the nets of each clock
+# routing rule are estimated in a pass of their own, and their reduced models
+# (pi model and Elmore delays, every corner) are put back after the last pass,
+# which gives the data nets the data values.
 
 # clock nets by routing rule
-# a clock net is one that the clock tree marks as such; its class is the name
-# of its non-default rule, or default
 proc clock_net_classes {} {
   set classes {}
   foreach db_net [[ord::get_db_block] getNets] {
@@ -99,9 +90,8 @@ proc restore_wire_models {kept} {
 }
 
 # estimate of the global route
-# spef_file, where given, is written in the pass of the default clock class,
-# so that it holds the clock nets, which the clock pin slew reads from it, on
-# their own values; its data and trunk nets carry that class's values
+# the SPEF file is written in the pass of the default rule, for the clock pin
+# slew, so its data and trunk nets carry that rule's values
 proc estimate_wires {{spef_file ""}} {
   if { ![info exists ::clock_layer_rc] } {
     error "estimate_wires: flow/layer_rc.tcl gives no clock_layer_rc"
@@ -136,9 +126,8 @@ proc estimate_wires {{spef_file ""}} {
 }
 
 # placement estimate of clock wires
-# from the tree on, the placement estimate gives clock wires the mean of the
-# default clock class's values on the named layers, horizontal and vertical
-# apart, as set_wire_rc -layers does with the data values
+# the mean of the default rule's values on the named layers, horizontal and
+# vertical apart, as set_wire_rc -layers takes the data values
 proc set_clock_wire_values {layers} {
   if { ![info exists ::clock_layer_rc] || ![dict exists $::clock_layer_rc default] } {
     error "set_clock_wire_values: flow/layer_rc.tcl gives no values for the default clock nets"
