@@ -800,58 +800,90 @@ Wire estimates
 ~~~~~~~~~~~~~~
 
 Before detailed routing the stages estimate wires with a resistance and a capacitance for
-each layer that are fitted to the extraction of this block. ``make rc-fit`` writes them to
-``flow/layer_rc.tcl`` from the routed database. Each routed signal and clock net is extracted as
-sign-off extracts it, with the kit's rules and via resistances. Each net's extracted wire
-capacitance (ground and coupling, without pins) is shared out among its layers in proportion to
-its routed length on each, weighted by a least-squares fit over the nets, and a layer's
-capacitance is its share over the length that the global route puts on it. A fit over nets alone
-weighs every net alike, so the many short M2 nets set the values, and run 13's estimate put 35%
-too much capacitance on M2. The resistance comes from a least-squares fit over the nets, each
-weighted by its extracted capacitance, because a net's wire delay grows with its resistance
-times its capacitance and an unweighted fit is set by the many short nets. Vias keep the kit's
-resistance, which extraction also uses, except the via from each pin up to M2. The estimate
-leaves that via hanging from the pin's node rather than in series with it, so its resistance
-stays in the fitted wire. A layer with under 1% of the wire takes the resistance of the nearest
-fitted layer. The values are taken against the global route, not the detailed route, because the
-estimate multiplies them by the global route's lengths. The detours and layer changes of
-detailed routing are thus carried in the values. The single signal and clock values for
-placement are each class's extracted total over its routed length. The stages from placement to
-the ECO round read ``flow/layer_rc.tcl`` in place of the kit's values, except on M8, M9 and the
-vias, which keep the kit's.
+each layer that are fitted to the extraction of this block, with separate values for each
+class of net. ``make rc-fit`` writes them to ``flow/layer_rc.tcl`` from a routed database.
+Each routed signal and clock net is extracted as sign-off extracts it, with the kit's rules
+and via resistances, and the nets are routed again by the global router as the groute stage
+routes them. The values are taken against the global route, not the detailed route, because
+the estimate multiplies them by the global route's lengths. The detours and layer changes of
+detailed routing are thus carried in the values. The stages from placement to the ECO round
+read ``flow/layer_rc.tcl`` in place of the kit's values, except on M8, M9 and the vias, which
+keep the kit's.
 
-The values in use were fitted to run 14's routed database by ``make rc-fit`` at 3842c52. They
-are given per micron of wire.
+The classes are the data nets and the clock nets of each routing rule (``default`` and
+``clock_trunk``, the trunk nets with twice the spacing). The estimate of the global route
+gives every net one value a layer, so ``flow/wire_estimate.tcl`` estimates the nets once for
+each clock rule with that rule's values, keeps the reduced models of that rule's nets (pi
+model at the driver and Elmore delay to each load, at every corner) and puts them back after a
+last pass with the data values. The groute stage and ``make correlation`` both estimate this
+way. A net that a repair changes is estimated again with the data values until the next full
+estimate, which ends each repair. From the tree on, the placement estimate gives the tree's
+wires the mean of the default clock values on M4 and M5, which carry nearly all of the clock
+wire that is not a leaf net on M2 and M3. It takes these values only for a clock net that
+drives no register, so a leaf net, or a branch that also takes a register, is estimated with
+the signal values.
+
+Capacitance is fitted to the extracted capacitance of each class. Each net's extracted wire
+capacitance (ground and coupling, without pins) is shared out among its layers in proportion
+to its routed length on each, weighted by a least-squares fit over the nets. A layer's value
+is the class's share on that layer over the length that the global route gives the class
+there. A fit over nets alone weighs every net alike, so the many short M2 nets set the values,
+and run 13's estimate put 35% too much capacitance on M2. A layer with under 1% of a class's
+global route takes the data value.
+
+Resistance is fitted to delays. For each class, the nets are estimated with the class's
+capacitance, once with the vias' resistance alone and once with 1 kohm/um on each layer, and
+a least-squares fit over every load matches the estimate's Elmore delays to the extracted
+ones. A layer with under 1% of the wire takes the resistance of the nearest fitted layer. The
+clock nets take these values. For the data nets they set the ratios between the layers, and
+one factor on all of them makes the estimate's stage delays unbiased. A stage delay is the
+largest late delay of the arcs into a net's driver plus that of the wire to the load. The
+mean extracted stage delay over every load of the data nets, less the estimate's at the
+Elmore fit, over the change in that mean per unit of the factor, gives the factor. A path's
+delay is a sum of stages, so a bias in the stage delays adds up along it while their scatter
+averages out. The factor is needed because the estimate's pi models shield more of the far
+capacitance than extraction's do, so a driver sees less load, and a fit on resistance alone
+leaves the stages fast.
+
+The values in use were fitted by ``make rc-fit`` to the ECO database of trial 29r (c6d9f01
+from run 28's tree, ``runs/19-wire-estimate-by-class.rst``), so that the release run judges
+them on a database that the fit did not see. They are given per micron of wire.
 
 .. table::
 
-   ======= ================ ================= ===============================================
-   layer   resistance (ohm) capacitance (fF)  note
-   ======= ================ ================= ===============================================
-   M1      60.5             0.122             not routed by the global router
-   M2      60.5             0.100             holds the pin vias' resistance
-   M3      31.6             0.158
-   M4      19.9             0.193
-   M5      20.5             0.171
-   M6      16.7             0.153
-   M7      16.7             0.172             0.3% of the wire, resistance taken from M6
-   signal  40.7             0.149             placement, before layers are assigned
-   clock   41.9             0.138             placement, before layers are assigned
-   ======= ================ ================= ===============================================
+   ============= ============ ========== ========== ========== ========================================
+   layer         resistance   resistance resistance capacitance note
+                 in use (ohm) on delays  on extracted (fF)
+                              (ohm)      resistance
+                                         (ohm)
+   ============= ============ ========== ========== ========== ========================================
+   M2            70.6         52.2       55.0       0.101      pin vias lumped with the pin's wire
+   M3            54.5         40.4       32.7       0.160
+   M4            33.1         24.5       19.0       0.194
+   M5            34.3         25.4       21.0       0.172
+   M6            21.9         16.2       17.0       0.153
+   M7            21.9         16.2       17.0       0.193      0.3% of the wire, resistance from M6
+   clock M2      28.4                               0.107      default rule, leaf nets
+   clock M3      38.4                               0.169      default rule, leaf nets
+   clock M4      18.1                               0.163      default rule; trunk 0.126
+   clock M5      16.6                               0.129      default rule; trunk 0.104
+   ============= ============ ========== ========== ========== ========================================
 
-From the tree on, the placement estimate gives clock wires the mean of the M5 and M6 values
-(18.6 ohm and 0.162 fF), the layers that the trunk and branches are routed on. It takes the
-clock values only for a clock net that drives no register, so a leaf net, or a branch that
-also takes a register, is estimated with the signal values. Short leaf nets come out close to
-extraction that way. A long branch with a register on it does not, which is why the port
-skew step moves such a branch's buffer to its loads (Clock tree).
+The data resistance in use is the fit on delays times 1.351. The fit on extracted resistance,
+the objective of earlier releases, takes each net's extracted resistance less the kit's vias,
+weighted by its capacitance. It matches resistance but not delay, because the estimate puts
+each net's capacitance at the global route's cell centres and its pins' stubs rather than
+where extraction finds it. Run 13, with the kit's values, read 92.8% because the kit's M2
+capacitance (0.185 fF/um, 84% above extraction) slowed every stage by about what the estimate
+misses. The first fit (run 14, 83.3%) put the capacitance right and the resistance at its
+extracted value, and so left every stage fast.
 
-The values fit the layer totals, not every net. On run 17, nets under 5 um, which run from
-pin to gcell in the global route, carry 12% to 54% more capacitance in the estimate than in
-extraction, and longer nets carry less, most in the lookup crossbar (15% to 18% less), where
-the wires are densest. The slack agreement is short of its figure mainly on those crossbar
-paths (``runs/15-constraints-on-wires-margins-and-estimates.rst``).
-
+The capacitance values fit the layer totals of each class, not every net. On run 17, nets under
+5 um, which run from pin to gcell in the global route, carry 12% to 54% more capacitance in the
+estimate than in extraction, and longer nets carry less, most in the lookup crossbar (15% to
+18% less), where the wires are densest. A capacitance for each top-level unit was tried on
+trial 29r's database and left the slack agreement where it was (877 against 882 of 1,000,
+``runs/19-wire-estimate-by-class.rst``), so the units share the data values.
 
 ``make correlation`` runs the global router again on the routed netlist, estimates the wires
 from it with the fitted values, and compares the result with extraction. Both it and
@@ -901,13 +933,16 @@ with extracted wires, before the ECO round.
                        loss with about 10% in hand. Runs 21 and 25 lost 111.4 ps (97.8% covered).
                        Run 28, with the gate copies made at placement, lost 114.7 ps
                        (98.4%).
-   clock tree   65 ps  the global route replaces the placement's Steiner estimate with
+   clock tree   75 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 17 lost 59.0 ps at
                        95% (68.2 ps at most, on the fill stage's ``half_beat``
-                       registers), and the margin is that loss with about 10% in hand.
+                       registers), and the margin was that loss with about 10% in hand.
                        Run 21 lost 59.0 ps (98.9% covered), run 25 55.6 ps (99.9%),
                        run 27, on the split gates, 46.9 ps (100%), run 28 44.0 ps
-                       (99.9%).
+                       (99.9%). On the estimate of v1.3, whose data resistance is 35%
+                       above the fit on wire delays, trial 30a lost 66.0 ps at 95%
+                       (104.5 ps at most), so the margin is that loss with about 10% in
+                       hand.
    global route 40 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
