@@ -114,7 +114,10 @@ foreach inst [$block getInsts] {
 # run 17's extraction), so slew is repaired first, with the global route
 # stage's 10% in hand
 set eco_setup_margin 0
-set eco_hold_margin 5
+# repair_hold read a scan-in hold check of run 30 at -0.7 ps on extraction and
+# 5.1 ps after a pass that changed nothing, and left it, so the margin covers
+# that gap
+set eco_hold_margin 10
 set eco_slew_margin 10
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
