@@ -851,25 +851,24 @@ them on a database that the fit did not see. They are given per micron of wire.
 
 .. table::
 
-   ============= ============ ========== ========== ========== ========================================
-   layer         resistance   resistance resistance capacitance note
-                 in use (ohm) on delays  on extracted (fF)
-                              (ohm)      resistance
-                                         (ohm)
-   ============= ============ ========== ========== ========== ========================================
-   M2            70.6         52.2       55.0       0.101      pin vias lumped with the pin's wire
-   M3            54.5         40.4       32.7       0.160
-   M4            33.1         24.5       19.0       0.194
-   M5            34.3         25.4       21.0       0.172
-   M6            21.9         16.2       17.0       0.153
-   M7            21.9         16.2       17.0       0.193      0.3% of the wire, resistance from M6
-   clock M2      28.4                               0.107      default rule, leaf nets
-   clock M3      38.4                               0.169      default rule, leaf nets
-   clock M4      18.1                               0.163      default rule; trunk 0.126
-   clock M5      16.6                               0.129      default rule; trunk 0.104
-   ============= ============ ========== ========== ========== ========================================
+   ========== ============ ============ ============ ============ ===================================
+   layer      resistance   resistance   resistance   capacitance  note
+              in use       on delays    on extracted
+                                        resistance
+   ========== ============ ============ ============ ============ ===================================
+   M2         70.6         52.2         55.0         0.101        pin vias lumped with the pin's wire
+   M3         54.5         40.4         32.7         0.160
+   M4         33.1         24.5         19.0         0.194
+   M5         34.3         25.4         21.0         0.172
+   M6         21.9         16.2         17.0         0.153
+   M7         21.9         16.2         17.0         0.193        0.3% of the wire, resistance of M6
+   clock M2   28.4                                   0.107        default rule, leaf nets
+   clock M3   38.4                                   0.169        default rule, leaf nets
+   clock M4   18.1                                   0.163        default rule; trunk 0.126
+   clock M5   16.6                                   0.129        default rule; trunk 0.104
+   ========== ============ ============ ============ ============ ===================================
 
-The data resistance in use is the fit on delays times 1.351. The fit on extracted resistance,
+Resistance is in ohm and capacitance in fF a micron. The data resistance in use is the fit on delays times 1.351. The fit on extracted resistance,
 the objective of earlier releases, takes each net's extracted resistance less the kit's vias,
 weighted by its capacitance. It matches resistance but not delay, because the estimate puts
 each net's capacitance at the global route's cell centres and its pins' stubs rather than
@@ -932,24 +931,25 @@ with extracted wires, before the ECO round.
                        (267.9 ps at most, at a scatter apron gate), so the margin is that
                        loss with about 10% in hand. Runs 21 and 25 lost 111.4 ps (97.8% covered).
                        Run 28, with the gate copies made at placement, lost 114.7 ps
-                       (98.4%).
+                       (98.4%), trial 30a 114.0 ps (99.0%) and run 30 95.2 ps (100%).
    clock tree   75 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 17 lost 59.0 ps at
                        95% (68.2 ps at most, on the fill stage's ``half_beat``
                        registers), and the margin was that loss with about 10% in hand.
                        Run 21 lost 59.0 ps (98.9% covered), run 25 55.6 ps (99.9%),
                        run 27, on the split gates, 46.9 ps (100%), run 28 44.0 ps
-                       (99.9%). On the estimate of v1.3, whose data resistance is 35%
+                       (99.9%). On the refitted estimate of fa6c13e, whose data resistance is 35%
                        above the fit on wire delays, trial 30a lost 66.0 ps at 95%
                        (104.5 ps at most), so the margin is that loss with about 10% in
-                       hand.
+                       hand. Run 30 lost 54.5 ps (100%).
    global route 40 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
                        40 ps, run 21 lost 41.5 ps (93.8% covered, 57.4 ps at most) and
                        run 25 45.1 ps (93.7%, 65.6 ps at most), which is short. The loss rose with the margin, so it is left to the
                        estimate rather than to a larger margin. Run 27 lost 27.9 ps
-                       (97.6%), run 28 31.3 ps (98.8%).
+                       (97.6%), run 28 31.3 ps (98.8%), trial 30a on the refitted
+                       estimate 28.1 ps (98.5%) and run 30 20.2 ps (97.1%).
    ============ ====== =================================================================
 
 The margins are run 17's losses with about 10% in hand from run 20 on
@@ -1001,9 +1001,11 @@ The repair takes slew first, with 10% in hand as at global route, because the de
 can take a long net past the limit that the estimate kept it within (a 104 um scan hop at
 331.9 ps against 320 ps on run 17's extraction). It then repairs setup by sizing, threshold
 swaps and pin swaps (buffering for setup needs a tree of global routes for each net, which
-the routed database no longer matches), and hold to 5 ps (Clock tree gives the cells), hold in shift
-on ``rst_n`` included. The 5 ps keep the route's change to the repaired paths in hand, so
-that one round is normally enough. Every cell that the repair left alone is locked while the
+the routed database no longer matches), and hold to 10 ps (Clock tree gives the cells), hold
+in shift on ``rst_n`` included. The margin keeps the route's change to the repaired paths in
+hand, so that one round is normally enough. It was 5 ps until run 30, whose second and third
+rounds left a scan-in hold check at -0.7 ps on extraction that ``repair_hold`` read at +5.1 ps
+after a pass that changed nothing. Every cell that the repair left alone is locked while the
 new and resized cells are legalised.
 
 The route is incremental. The wires of every net on a new, resized or moved cell are

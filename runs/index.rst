@@ -101,6 +101,15 @@ decided something is named in the last column.
    29r   c6d9f01+   global route   +14.5     0          +0.2     0          --    9,679      ``18-clock-groups-at-placement.rst``
    29r   c6d9f01+   detailed route +25.0     0          +3.7     0          0     9,679      ``18-clock-groups-at-placement.rst``
    29r   c6d9f01+   ECO round      +12.8     0          +6.0     0          0     9,679      ``18-clock-groups-at-placement.rst``
+   30a   306289d    clock tree     +65.9     0          +9.0     --         --    9,623      ``19-wire-estimate-by-class.rst``
+   30a   306289d    global route   +21.6     0          +7.2     0          --    9,647      ``19-wire-estimate-by-class.rst``
+   30a   306289d    detailed route +26.7     0          -2.2     0          1     9,647      ``19-wire-estimate-by-class.rst``
+   30a   306289d    ECO round      +10.2     0          +4.5     0          0     9,650      ``19-wire-estimate-by-class.rst``
+   30    cb149b6    clock tree     +75.2     0          +9.5     --         --    9,624      ``19-wire-estimate-by-class.rst``
+   30    cb149b6    global route   +29.7     0          +7.0     0          --    9,652      ``19-wire-estimate-by-class.rst``
+   30    cb149b6    detailed route +30.9     0          -10.4    0          0     9,652      ``19-wire-estimate-by-class.rst``
+   30    fa6c13e    ECO round      +10.0     0          +9.3     0          0     9,668      ``19-wire-estimate-by-class.rst``
+   30    fa6c13e    sign-off       +10.0     0          +9.3     0          0     9,668      ``19-wire-estimate-by-class.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -224,6 +233,8 @@ margin. Run 13 had no layer fit.
    27    88.5%        +22.4% (M7) see note           46.9 against 65    27.9 against 40
    v1.2  84.8%        -17.7% (M7) 114.7 against 120  44.0 against 65    31.3 against 40
    29r   94.3%        -10.7% (M7) --                 --                 see note
+   30a   92.6%        -1.3% (M5)  114.0 against 120  66.0 against 65    28.1 against 40
+   30    91.1%        +10.1% (M7) 95.2 against 120   54.5 against 75    20.2 against 40
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -236,3 +247,11 @@ endpoints. Its M7 figure is 299.7 against 364.2 fF, 0.4% of the block's wire cap
 Trial 29r's correlation was measured on its ECO database with its own resistance values, and
 ``make margins`` was not run on it. Its global route read +14.5 ps and its detailed route +25.0
 ps.
+
+Trial 30a and run 30 use the estimate of fa6c13e, refitted to trial 29r's database with clock
+nets on their own values and resistance from extracted delays
+(``19-wire-estimate-by-class.rst``). The tree margin of trial 30a was still 65 ps; run 30
+takes 75 ps. Trial 30a ran the tree, routes and ECO round of 306289d from run 28's placed
+database at 6 threads. Run 30 started at fde91a4 from a clean checkout and went on at cb149b6
+from its global placement and at fa6c13e from its detailed route, in the same folder, after its
+ECO round stopped on a hold check; its sign-off row fails the port skew of ``clocks``.
