@@ -218,8 +218,8 @@ The placement and tree losses fell by 19.5 and 10.5 ps against run 28, and the g
 by 11.1 ps: the global route's estimate now sits closer to extraction, so less is lost to the
 detailed route, and the tree's higher margin leaves more slack behind it.
 
-``make correlation`` on run 30's ECO database, from which the final database differs only by
-its fill cells::
+``make correlation`` on run 30's ECO database, which gave the same figures on the final
+database in ``make signoff``::
 
    M2          21119.8       21528.8       -1.9%  PASS
    M3          34092.2       33831.3       +0.8%  PASS
@@ -288,7 +288,7 @@ not made, and ``v1.2`` stays the signed-off state.
 
 Setup slack moved from +10.6 to +10.0 ps. The layout picture ``vrt_final.png`` and the global
 route's congestion map ``vrt_groute_congestion.png`` are run 30's; the congestion map shows no
-overflow, with the densest cells in the lookup crossbar west of the middle of the band. Worst
+overflow, with its densest spot in the logic band west of the middle. Worst
 path of each path group, mode and corner in the
 sign-off command's timing reports::
 
@@ -323,10 +323,19 @@ sign-off command's timing reports::
    shift FF hold   clk          9.3 ps  u_window_loader/g_write[1].data[75]$_DFF_P_ -> u_window_loader/beat_port[78]$_DFF_P_
    shift FF hold   hclk        12.5 ps  u_fabric_reset_sync/reset_copy_first$_DFF_P_ -> u_fabric_reset_sync/reset_copy_second$_DFF_P_
 
-The project's own checks after the command, in the same ``make signoff``: the four-state
-reset, scan shift on the placed and the final netlists through all 16 chains, floorplan and
-cells checks and their bad cases passed; the rest were still running when this record was
-written.
+The project's own checks that follow in the same ``make signoff`` pass (four-state reset,
+scan shift on the placed and the final netlists through all 16 chains, floorplan, cells,
+margins, clock pin slew, view check and every bad case) except ``make correlation``, whose
+figures on the final database are those of the ECO database above. Its bad case, M3's
+capacitance raised by 20% in the data values, still fails as it must. Clock pin slew at TT on
+each stage's wires::
+
+   clock slew: 0 of 13039 register clock pins over 60 ps at TT, worst 50.0 ps at u_lookup_crossbar/entry_tag[51]$_DFF_P_/CLK
+   clock slew: 0 of 13039 register clock pins over 60 ps at TT, worst 51.7 ps at u_lookup_crossbar/entry_tag[166]$_DFF_P_/CLK
+   clock slew: 0 of 13039 register clock pins over 60 ps at TT, worst 56.8 ps at u_window_loader/g_write[1].data[46]$_DFF_P_/CLK
+
+``make signoff`` exits 2 on the two failures, the command's ``clocks`` and ``make
+correlation``.
 
 
 M7
