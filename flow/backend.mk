@@ -1,8 +1,8 @@
 BACKEND_INPUTS := flow/corners.tcl flow/endpoints.tcl flow/layer_rc.tcl flow/wire_estimate.tcl $(SYNTH_SDC) $(FUNC_SDC)
 
-$(eval $(call openroad_stage,4_cts,flow/cts.tcl flow/clock_cells.tcl flow/clock_slew.tcl flow/port_skew.tcl $(BACKEND_INPUTS),$(BUILD)/3_place.odb,,cts))
-$(eval $(call openroad_stage,5_1_groute,flow/groute.tcl $(BACKEND_INPUTS),$(BUILD)/4_cts.odb,,groute))
-$(eval $(call openroad_stage,5_2_droute,flow/droute.tcl $(BACKEND_INPUTS),$(BUILD)/5_1_groute.odb,,droute))
+$(eval $(call openroad_stage,4_cts,flow/cts.tcl flow/clock_cells.tcl flow/clock_slew.tcl flow/port_skew.tcl flow/port_registers.tcl $(BACKEND_INPUTS),$(BUILD)/3_place.odb,,cts))
+$(eval $(call openroad_stage,5_1_groute,flow/groute.tcl flow/port_registers.tcl $(BACKEND_INPUTS),$(BUILD)/4_cts.odb,,groute))
+$(eval $(call openroad_stage,5_2_droute,flow/droute.tcl flow/port_registers.tcl $(BACKEND_INPUTS),$(BUILD)/5_1_groute.odb,,droute))
 # ECO rounds
 # flow/eco.tcl runs one round a session: it takes its input as the result when
 # that passes its check, repairs and routes it otherwise, and stops the stage

@@ -44,6 +44,8 @@ foreach corner {slow fast} {
 # read again on the extracted wires (flow/cts.tcl)
 read_flow_constraints
 report_stage droute
+source flow/port_registers.tcl
+check_port_skew droute 0 0
 
 source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/5_2_droute_endpoints.txt 0

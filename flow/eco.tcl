@@ -114,9 +114,10 @@ foreach inst [$block getInsts] {
 # run 17's extraction), so slew is repaired first, with the global route
 # stage's 10% in hand
 set eco_setup_margin 0
-# repair_hold read a scan-in hold check of run 30 at -0.7 ps on extraction and
-# 5.1 ps after a pass that changed nothing, and left it, so the margin covers
-# that gap
+# the repair times each net that it changes on the placement estimate and
+# every other net on extraction. A repaired path lost up to 5.7 ps from the
+# repair to the next extraction in run 30 (a scan-in pin at -0.7 ps with a
+# 5 ps margin), so the margin is 10 ps.
 set eco_hold_margin 10
 set eco_slew_margin 10
 global_route -start_incremental

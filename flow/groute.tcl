@@ -61,6 +61,14 @@ check_antennas
 estimate_wires
 report_stage groute
 
+# port skew on the global route
+# sign-off holds port registers within 5% of the period from the mean clock
+# arrival. From this estimate to extraction, run 30's port registers moved
+# further from the mean by up to 9.1 ps at SS and 4.5 ps at FF, so the stage
+# fails beyond the bound less 10 ps, ahead of routing.
+source flow/port_registers.tcl
+check_port_skew groute 10e-12
+
 save_stage $::env(BUILD)/5_1_groute.odb
 
 source flow/endpoints.tcl

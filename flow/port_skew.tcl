@@ -1,41 +1,14 @@
 # port registers toward the mean arrival
 # the port budgets count from the mean clock arrival, and a port register far
 # from it loses setup or hold at the pin. A late register, or a clock gate that
-# clocks only port registers, moves one buffer up its branch of the tree, and a
-# buffer left without loads is removed.
+# clocks only late port registers, moves one buffer up its branch of the tree,
+# and a buffer left without loads is removed. An early one takes a delay buffer.
 # six rounds, since one move gains 20 to 35 ps and three left run 14's vin_open
 # register 49 ps late behind its branch's delay buffers (runs/12)
 set port_skew_limit 20e-12
 set port_skew_rounds 6
 
-proc port_registers {clock} {
-  set ports {}
-  foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    if { ![regexp {^(clk|hclk|rst_n|scan_)} $name] } {
-      lappend ports $port
-    }
-  }
-  set registers {}
-  foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-    if { [get_full_name [$path target_clk]] == $clock } {
-      dict set registers [get_full_name [get_cells -of [$path pin]]] 1
-    }
-  }
-  set ports {}
-  foreach port [get_ports -filter "direction == output"] {
-    if { ![regexp {^scan_} [get_full_name $port]] } {
-      lappend ports $port
-    }
-  }
-  foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-    set start [get_property [lindex [get_property $path points] 0] pin]
-    if { [regexp {^(.*)/CLK$} [get_full_name $start] -> register] } {
-      dict set registers $register 1
-    }
-  }
-  return [dict keys $registers]
-}
+source flow/port_registers.tcl
 
 # the clock pin moves from the output net of its driving buffer to its input
 proc move_up {iterm} {
@@ -101,7 +74,46 @@ proc move_to_loads {name} {
   return 1
 }
 
+# an early register, or a gate that clocks only early port registers, takes
+# the smallest clock buffer in front of its clock pin, placed on it and
+# legalised with the repair cells
+proc delay_clock_pin {iterm} {
+  set block [ord::get_db_block]
+  set name port_skew_delay_[incr ::port_skew_delays]
+  set master [[ord::get_db] findMaster [lindex $::tech_clock_buffers 0]]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  set box [[$iterm getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# clock gates among the drivers of the given registers, with those registers
+proc gates_of {registers} {
+  set gates {}
+  foreach inst $registers {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      dict lappend gates [$driver getInst] $inst
+    } else {
+      dict lappend gates NULL $inst
+    }
+  }
+  return $gates
+}
+
+proc gate_loads {gate} {
+  return [expr { [llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1 }]
+}
+
 set port_skew_parents {}
+set port_skew_delays 0
 foreach clock {clk hclk} {
   set registers [port_registers $clock]
   for {set round 0} {$round <= $port_skew_rounds} {incr round} {
@@ -113,29 +125,33 @@ foreach clock {clk hclk} {
       dict set arrival [sta::get_full_name $pin] [dict get $corners slow]
     }
     set late {}
+    set early {}
     foreach register $registers {
-      if { [dict exists $arrival $register/CLK] && [dict get $arrival $register/CLK] - $mean > $port_skew_limit } {
+      if { ![dict exists $arrival $register/CLK] } {
+        continue
+      }
+      set offset [expr { [dict get $arrival $register/CLK] - $mean }]
+      if { $offset > $port_skew_limit } {
         lappend late [sta::sta_to_db_inst [get_cells $register]]
+      } elseif { $offset < -$port_skew_limit } {
+        lappend early [sta::sta_to_db_inst [get_cells $register]]
       }
     }
-    if { [llength $late] == 0 || $round == $port_skew_rounds } {
-      puts "port skew: $clock after round $round, [llength $late] port registers late by more than [expr { $port_skew_limit * 1e12 }] ps"
+    if { [llength $late] + [llength $early] == 0 || $round == $port_skew_rounds } {
+      lassign [port_skew $clock slow $registers $port_skew_limit] worst offset over
+      puts [format "port skew: %s after round %d, %d of %d port registers further than %.0f ps from the mean, worst %s at %+.1f ps (slow)" \
+        $clock $round $over [llength $registers] [expr { $port_skew_limit * 1e12 }] $worst [expr { $offset * 1e12 }]]
       break
     }
 
     # a gate whose loads are all late port registers moves instead of them
     set moved 0
-    set gates {}
-    foreach inst $late {
-      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-      if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
-        dict lappend gates [$driver getInst] $inst
-      } else {
-        incr moved [move_up [$inst findITerm CLK]]
-      }
-    }
-    dict for {gate loads} $gates {
-      if { [llength $loads] == [llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1 } {
+    dict for {gate loads} [gates_of $late] {
+      if { $gate == "NULL" } {
+        foreach inst $loads {
+          incr moved [move_up [$inst findITerm CLK]]
+        }
+      } elseif { [llength $loads] == [gate_loads $gate] } {
         incr moved [move_up [$gate findITerm CLK]]
       }
     }
@@ -144,8 +160,23 @@ foreach clock {clk hclk} {
       incr moved_buffers [move_to_loads $name]
     }
     set ::port_skew_parents {}
-    puts "port skew: $clock round $round, [llength $late] port registers late by more than [expr { $port_skew_limit * 1e12 }] ps, $moved clock pins moved, $moved_buffers buffers moved to their loads"
-    if { $moved == 0 } {
+
+    set delayed 0
+    dict for {gate loads} [gates_of $early] {
+      if { $gate != "NULL" && [llength $loads] == [gate_loads $gate] } {
+        incr delayed [delay_clock_pin [$gate findITerm CLK]]
+      } else {
+        foreach inst $loads {
+          incr delayed [delay_clock_pin [$inst findITerm CLK]]
+        }
+      }
+    }
+    if { $delayed > 0 } {
+      global_connect
+    }
+    puts [format "port skew: %s round %d, %d late and %d early by more than %.0f ps, %d clock pins moved up, %d buffers moved to their loads, %d delay buffers" \
+      $clock $round [llength $late] [llength $early] [expr { $port_skew_limit * 1e12 }] $moved $moved_buffers $delayed]
+    if { $moved + $delayed == 0 } {
       break
     }
   }
