@@ -76,13 +76,14 @@ proc move_to_loads {name} {
 
 # an early register, or a gate that clocks only early port registers, takes
 # the smallest clock buffer in front of its clock pin, placed on it and
-# legalised with the repair cells
+# legalised with the repair cells. The net takes a name of its own, since a net
+# named as its driver left the hand-off SPEF unread on it (run 31).
 proc delay_clock_pin {iterm} {
   set block [ord::get_db_block]
   set name port_skew_delay_[incr ::port_skew_delays]
   set master [[ord::get_db] findMaster [lindex $::tech_clock_buffers 0]]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$iterm getNet]
   $iterm disconnect
