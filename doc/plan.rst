@@ -736,12 +736,29 @@ of registers, and once routed those nets exceeded the clock pin slew limit of 60
 ``make clock-slew`` checks the register clock pins against 60 ps at TT on the wires of the
 tree, global route and detailed route stages.
 
-The port budgets count from the mean arrival. After the tree, ``flow/port_skew.tcl`` moves
-any port register that is clocked more than 20 ps after the mean one cell up its branch, and
-moves a clock gate instead where all of its loads are such registers. The step runs up to six
-rounds and measures the arrivals after the last one. Each buffer that takes a moved register
-is moved to the middle of its loads. The constraints are read again ahead of the step, once
-the tree's wires are estimated, and timing and hold are repaired at both corners after it.
+The port budgets count from the mean arrival, and sign-off holds every register on a port path
+within 5% of the period of that mean (45.45 ps for ``clk``, 125 ps for ``hclk``) at every
+corner. The port registers are those that an input reaches and those in the fan-in of an
+output, in the functional mode (``scan_en`` and ``scan_mode`` are left out, since they reach
+every register while the flow leaves them free). A path to an output starts at the register's
+``QN`` pin, and an output can have several registers in its fan-in, so each output's unique
+paths are all read. The flow finds 279 such registers on ``clk`` and 144 on ``hclk``, a few
+more than the sign-off command counts (270 and 134).
+
+After the tree, ``flow/port_skew.tcl`` moves any port register that is clocked more than 20 ps
+after the mean one cell up its branch, and moves a clock gate instead where all of its loads
+are such registers. A port register more than 20 ps before the mean takes a ``BUFx4`` in front
+of its clock pin, or of its gate where all the gate's loads are such registers. The step runs
+up to six rounds and measures the arrivals after the last one. Each buffer that takes a moved
+register is moved to the middle of its loads. The constraints are read again ahead of the
+step, once the tree's wires are estimated, and timing and hold are repaired at both corners
+after it.
+
+The global route stage measures the port registers again on its estimate of the routed
+wires, at SS and FF, and fails where one stands further from the mean than 5% of the period
+less 10 ps, so a late register is found before the detailed route. From that estimate to
+extraction, run 30's port registers moved further from the mean by up to 9.1 ps at SS and 4.5
+ps at FF. The detailed route stage prints the same figures on its extraction.
 
 Each stage from the tree on prints the mean arrival at SS and the number of hold buffers, and
 the tree stage prints the mean arrival split into the port to the taps, the tap to the gate
@@ -1003,10 +1020,26 @@ can take a long net past the limit that the estimate kept it within (a 104 um sc
 swaps and pin swaps (buffering for setup needs a tree of global routes for each net, which
 the routed database no longer matches), and hold to 10 ps (Clock tree gives the cells), hold
 in shift on ``rst_n`` included. The margin keeps the route's change to the repaired paths in
-hand, so that one round is normally enough. It was 5 ps until run 30, whose second and third
-rounds left a scan-in hold check at -0.7 ps on extraction that ``repair_hold`` read at +5.1 ps
-after a pass that changed nothing. Every cell that the repair left alone is locked while the
-new and resized cells are legalised.
+hand, so that one round is normally enough.
+
+``repair_hold`` starts from the round's own readings. Every net keeps the extraction that the
+round read (the SPEF of the database before it, at SS and FF alike), and hold binds at FF. A
+net that the repair changes is timed on the placement estimate from then on, with the layer
+values of ``flow/layer_rc.tcl``. On run 30's detailed route the repair counted 172 endpoints
+under its 10 ps margin, the same count that the timer gives on extraction, and after the repair
+the 564 of the 593 endpoints under 30 ps that it left alone read exactly their extracted slack.
+The estimate is optimistic for hold on these paths: estimated in full, the 564 read 3.3 ps more
+slack than on extraction on average and up to 26.0 ps, and the 270 scan-in pins among them 1.1
+ps more, up to 16.6 ps. A repaired path therefore reads its margin on the estimate and less
+once it is routed and extracted. With a 5 ps margin, the extraction after run 30's first round
+read a scan-in check (``u_source_sequencer/project_column[2]/SI``) at -0.7 ps, and the next two
+rounds left it there. The third round's repair inserted nothing and ended with no endpoint
+under 5 ps, which fits a net left on the estimate by a buffer that the repair tried and took
+out again. With 10 ps the next extraction read +7.6 ps in run 30 and +2.8 ps in run 31. The
+worst hold slack fell from the margin to the next extraction by 5.7 ps in run 30 at 5 ps, by
+2.4 ps in run 30 at 10 ps and by 7.2 ps in run 31, which the 10 ps margin covers.
+
+Every cell that the repair left alone is locked while the new and resized cells are legalised.
 
 The route is incremental. The wires of every net on a new, resized or moved cell are
 removed, and so are the signal wires of every cell within 1 um and one row of such a cell,

@@ -110,6 +110,12 @@ decided something is named in the last column.
    30    cb149b6    detailed route +30.9     0          -10.4    0          0     9,652      ``19-wire-estimate-by-class.rst``
    30    fa6c13e    ECO round      +10.0     0          +9.3     0          0     9,668      ``19-wire-estimate-by-class.rst``
    30    fa6c13e    sign-off       +10.0     0          +9.3     0          0     9,668      ``19-wire-estimate-by-class.rst``
+   31a   46345c3    clock tree     +75.1     0          +9.5     --         --    9,624      ``20-port-registers-and-release-1.3.rst``
+   31a   46345c3    global route   +28.2     0          +7.3     0          --    9,651      ``20-port-registers-and-release-1.3.rst``
+   31    46345c3    clock tree     +75.1     0          +9.5     --         --    9,624      ``20-port-registers-and-release-1.3.rst``
+   31    46345c3    global route   +28.2     0          +7.3     0          --    9,651      ``20-port-registers-and-release-1.3.rst``
+   31    46345c3    detailed route +13.4     0          -6.0     0          0     9,651      ``20-port-registers-and-release-1.3.rst``
+   31    46345c3    ECO round      +12.3     0          +2.8     0          0     9,669      ``20-port-registers-and-release-1.3.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
