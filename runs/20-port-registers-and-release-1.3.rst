@@ -192,3 +192,57 @@ ps after the mean on the detailed route's extraction:
 
 Run 30's figures are on its final extraction and run 31's on its detailed route's; the branch
 buffers are those of tap 6.
+
+``make margins`` and ``make correlation`` were run by hand on run 31's databases, since ``make
+signoff`` stopped before them. Every layer's wire capacitance is within 5% for the first
+time (M2 -1.4%, M3 +1.2%, M4 +0.6%, M5 -3.6%, M6 -0.0%, M7 +4.5%), and the estimated slack is
+within 25 ps of extraction on 90.3% of the 1,000 worst endpoints (mean -0.9 ps), against 91.1%
+in run 30. The fall of 0.8 points is within the 1.5 points between trial 30a and run 30 on
+the same estimate. The worst paths of run 31 at each mode and corner, from the sign-off
+command's timing reports:
+
+.. table::
+
+   ===== ====== ============ ============================================ ==============================================
+   mode  corner slack (ps)   start point                                  end point
+   ===== ====== ============ ============================================ ==============================================
+   func  SS     setup +12.3  ``u_lookup_crossbar/g_input[1].bank[0]``     ``clock_gate_copy_453`` (enable)
+   func  TT     setup +170.7 ``u_core_reset_sync/reset_copy_second``      ``vin_ready``
+   func  FF     setup +219.1 ``u_core_reset_sync/reset_copy_second``      ``vout_valid``
+   func  SS     hold +22.8   ``g_window_forward[7].u_window_bank/``       ``g_window_forward[7].u_window_bank/``
+                             ``read_data[54]``                            ``read_data[30]`` (scan in)
+   func  TT     hold +12.2   same                                         same
+   func  FF     hold +2.8    same                                         same
+   shift SS     setup +731.0 ``u_config/status_request``                  ``u_config/status_request_synchroniser/``
+                                                                          ``first_stage``
+   shift TT     setup +787.2 same                                         same
+   shift FF     setup +818.1 same                                         same
+   shift SS     hold +22.8   as in func                                   as in func
+   shift TT     hold +12.2   as in func                                   as in func
+   shift FF     hold +2.8    as in func                                   as in func
+   ===== ====== ============ ============================================ ==============================================
+
+Run 32
+------
+
+Run 32 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ea5ad65 with an empty
+build folder, at the same thread counts. It started when run 31's view check failed, and it
+had not reached its sign-off when this record was written, so release 1.3 is not made and
+``v1.2`` stays the released block. Its stages up to the global route read as run 31's::
+
+   cts: setup wns 75.1 ps, tns 0.0 ps (slow), hold wns 9.5 ps (fast), cells 61885, cell area 9624.3 um2, run time 655 s
+   groute: port skew of clk -17.7 ps at u_lookup_crossbar/g_queue[0].issue_entry[1]$_DFF_P_ (slow), 0 of 279 port registers beyond 35.4 ps
+
+Not run or not checked
+----------------------
+
+- The sign-off command's ``--release`` run, the renewal of ``runs/signoff.csv``, the hand-off
+  views and pin tables and the integration notes wait for a release run that passes. The
+  views, pin tables and integration notes in ``doc/`` are still run 28's.
+- Trial 31a's detailed route was stopped; its port skew on extraction and ``make margins``
+  were read on run 31, whose global route database is the trial's.
+- Run 31's own checks other than ``make margins`` and ``make correlation`` (scan shift,
+  four-state reset, floorplan, cells, clock pin slew and the bad cases) did not run, because
+  ``make signoff`` stopped at the view check.
+- The port skew step's early branch has run on two registers only (run 31); no case where a
+  gate's loads are all early port registers has occurred.

@@ -241,6 +241,7 @@ margin. Run 13 had no layer fit.
    29r   94.3%        -10.7% (M7) --                 --                 see note
    30a   92.6%        -1.3% (M5)  114.0 against 120  66.0 against 65    28.1 against 40
    30    91.1%        +10.1% (M7) 95.2 against 120   54.5 against 75    20.2 against 40
+   31    90.3%        +4.5% (M7)  96.3 against 120   56.6 against 75    23.1 against 40
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -261,3 +262,8 @@ takes 75 ps. Trial 30a ran the tree, routes and ECO round of 306289d from run 28
 database at 6 threads. Run 30 started at fde91a4 from a clean checkout and went on at cb149b6
 from its global placement and at fa6c13e from its detailed route, in the same folder, after its
 ECO round stopped on a hold check; its sign-off row fails the port skew of ``clocks``.
+
+Trial 31a ran the tree and global route of 46345c3 from run 30's placed database at 6
+threads, and its global route database is byte for byte run 31's. Run 31 is a clean ``make
+signoff`` of 46345c3 that stopped at the view check (``20-port-registers-and-release-1.3.rst``),
+so its margins and correlation were run by hand on its databases and it has no sign-off row.
