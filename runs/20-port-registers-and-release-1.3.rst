@@ -21,29 +21,29 @@ that clocks them:
 
 .. table::
 
-   ========== ==================================== ====================== ===== ====== ====== =========
-   tap        branch buffer                        driver                 loads tree   global extracted
-                                                                                  (ps)   route
-                                                                                         (ps)   (ps)
-   ========== ==================================== ====================== ===== ====== ====== =========
-   6          ``clkbuf_4_11_0_clock_tap_6_clock``  ``clock_gate_copy_449`` 10    +40.0  +44.9  +48.2
-   6          ``clkbuf_4_11_0_clock_tap_6_clock``  ``clock_gate_copy_451`` 10    +39.7  +44.4  +46.8
-   6          ``clkbuf_4_10_0_clock_tap_6_clock``  ``clock_gate_copy_447`` 10    +41.0  +44.9  +46.6
-   6          ``clkbuf_4_11_0_clock_tap_6_clock``  ``clock_gate_copy_450`` 10    +40.5  +43.2  +45.4
-   6          ``clkbuf_4_8_0_clock_tap_6_clock``   ``clock_gate_copy_446`` 10    +39.1  +41.0  +44.8
-   6          ``clkbuf_4_10_0_clock_tap_6_clock``  ``clock_gate_copy_448`` 10    +38.4  +41.5  +43.1
-   7          ``clkbuf_4_5__f_clock_tap_7_clock``  scatter bank register  1     +13.0  +10.1  +13.3
-   3          ``clkbuf_2_2_0_clock_tap_3_clock``   ``clock_group_147``    1     -36.8  -35.9  -36.9
-   ========== ==================================== ====================== ===== ====== ====== =========
+   === =================================== ======================= ===== ===== ============ =========
+   tap branch buffer                       driver                  loads tree  global route extracted
+   === =================================== ======================= ===== ===== ============ =========
+   6   ``clkbuf_4_11_0_clock_tap_6_clock`` ``clock_gate_copy_449`` 10    +40.0 +44.9        +48.2
+   6   ``clkbuf_4_11_0_clock_tap_6_clock`` ``clock_gate_copy_451`` 10    +39.7 +44.4        +46.8
+   6   ``clkbuf_4_10_0_clock_tap_6_clock`` ``clock_gate_copy_447`` 10    +41.0 +44.9        +46.6
+   6   ``clkbuf_4_11_0_clock_tap_6_clock`` ``clock_gate_copy_450`` 10    +40.5 +43.2        +45.4
+   6   ``clkbuf_4_8_0_clock_tap_6_clock``  ``clock_gate_copy_446`` 10    +39.1 +41.0        +44.8
+   6   ``clkbuf_4_10_0_clock_tap_6_clock`` ``clock_gate_copy_448`` 10    +38.4 +41.5        +43.1
+   7   ``clkbuf_4_5__f_clock_tap_7_clock`` scatter bank register   1     +13.0 +10.1        +13.3
+   3   ``clkbuf_2_2_0_clock_tap_3_clock``  ``clock_group_147``     1     -36.8 -35.9        -36.9
+   === =================================== ======================= ===== ===== ============ =========
+
+Arrivals are in ps from the mean at SS.
 
 The six gates clock the 60 ``vout_data`` registers, and the tree stage's own estimate already
 put them 38 to 41 ps after the mean, twice the step's 20 ps threshold. The estimate's error
 against extraction on the port registers is -8.1 to +9.5 ps by tap (tap 6: -8.1 to +4.9 ps),
-well inside the threshold. The step never looked at these registers. Its list took, for each
-output, the start of the worst path's first point when that pin was a ``CLK``. A path to an
-output starts at the register's ``QN`` pin, so no register behind an output was ever in the
-list, and only the worst path of each output was read. The step held 156 input registers and
-no output register on run 30. The v1.2 layout happened to leave its output registers within
+well inside the threshold. The step never looked at these registers. For each output its list
+took the first pin of the worst path and kept the register only where that pin was a ``CLK``. A
+path to an output starts at the register's ``QN`` pin, so no register behind an output was ever
+in the list, and only the worst path of each output was read. The step held 156 input registers
+and no output register on run 30. The v1.2 layout happened to leave its output registers within
 the limit.
 
 Fix
@@ -60,7 +60,8 @@ front of its clock pin.
 The global route stage now measures the port registers on its estimate at SS and FF and
 fails beyond 5% of the period less 10 ps (35.45 ps on ``clk``). From that estimate to
 extraction run 30's port registers moved further from the mean by up to 9.1 ps at SS and 4.5
-ps at FF. On run 30's own global route database the stage fails as it must::
+ps at FF. Run by a short script on run 30's global route database, the check fails as it
+must::
 
    groute: port skew of clk +44.9 ps at u_fill_stage/vout_data[34]$_DFF_P_ (slow), 61 of 279 port registers beyond 35.4 ps
    Error: bad_groute.tcl, 18 groute: 61 port registers of clk further than 35.4 ps from the mean arrival at slow
@@ -179,16 +180,16 @@ ps after the mean on the detailed route's extraction:
 
 .. table::
 
-   ======================== ================================== =========== ===========
-   driver                   branch buffer, run 30 / run 31     run 30 (ps) run 31 (ps)
-   ======================== ================================== =========== ===========
-   ``clock_gate_copy_446``  ``clkbuf_4_8_0`` / ``clkbuf_1_1_0``  +44.8       +4.8
-   ``clock_gate_copy_447``  ``clkbuf_4_10_0`` / ``clkbuf_1_1_0`` +46.6       +9.7
-   ``clock_gate_copy_448``  ``clkbuf_4_10_0`` / ``clkbuf_1_1_0`` +43.1       +10.1
-   ``clock_gate_copy_449``  ``clkbuf_4_11_0`` / ``clkbuf_1_1_0`` +48.2       +10.4
-   ``clock_gate_copy_450``  ``clkbuf_4_11_0`` / ``clkbuf_1_1_0`` +45.4       +12.0
-   ``clock_gate_copy_451``  ``clkbuf_4_11_0`` / ``clkbuf_1_1_0`` +46.8       +11.2
-   ======================== ================================== =========== ===========
+   ======================= ================= =========== ================ ===========
+   driver                  run 30 branch     run 30 (ps) run 31 branch    run 31 (ps)
+   ======================= ================= =========== ================ ===========
+   ``clock_gate_copy_446`` ``clkbuf_4_8_0``  +44.8       ``clkbuf_1_1_0`` +4.8
+   ``clock_gate_copy_447`` ``clkbuf_4_10_0`` +46.6       ``clkbuf_1_1_0`` +9.7
+   ``clock_gate_copy_448`` ``clkbuf_4_10_0`` +43.1       ``clkbuf_1_1_0`` +10.1
+   ``clock_gate_copy_449`` ``clkbuf_4_11_0`` +48.2       ``clkbuf_1_1_0`` +10.4
+   ``clock_gate_copy_450`` ``clkbuf_4_11_0`` +45.4       ``clkbuf_1_1_0`` +12.0
+   ``clock_gate_copy_451`` ``clkbuf_4_11_0`` +46.8       ``clkbuf_1_1_0`` +11.2
+   ======================= ================= =========== ================ ===========
 
 Run 30's figures are on its final extraction and run 31's on its detailed route's; the branch
 buffers are those of tap 6.
@@ -203,24 +204,22 @@ command's timing reports:
 
 .. table::
 
-   ===== ====== ============ ============================================ ==============================================
-   mode  corner slack (ps)   start point                                  end point
-   ===== ====== ============ ============================================ ==============================================
-   func  SS     setup +12.3  ``u_lookup_crossbar/g_input[1].bank[0]``     ``clock_gate_copy_453`` (enable)
-   func  TT     setup +170.7 ``u_core_reset_sync/reset_copy_second``      ``vin_ready``
-   func  FF     setup +219.1 ``u_core_reset_sync/reset_copy_second``      ``vout_valid``
-   func  SS     hold +22.8   ``g_window_forward[7].u_window_bank/``       ``g_window_forward[7].u_window_bank/``
-                             ``read_data[54]``                            ``read_data[30]`` (scan in)
-   func  TT     hold +12.2   same                                         same
-   func  FF     hold +2.8    same                                         same
-   shift SS     setup +731.0 ``u_config/status_request``                  ``u_config/status_request_synchroniser/``
-                                                                          ``first_stage``
-   shift TT     setup +787.2 same                                         same
-   shift FF     setup +818.1 same                                         same
-   shift SS     hold +22.8   as in func                                   as in func
-   shift TT     hold +12.2   as in func                                   as in func
-   shift FF     hold +2.8    as in func                                   as in func
-   ===== ====== ============ ============================================ ==============================================
+   ===== ====== ============ =================================================== ====================================================
+   mode  corner slack (ps)   start point                                         end point
+   ===== ====== ============ =================================================== ====================================================
+   func  SS     setup +12.3  ``u_lookup_crossbar/g_input[1].bank[0]``            ``clock_gate_copy_453`` enable
+   func  TT     setup +170.7 ``u_core_reset_sync/reset_copy_second``             ``vin_ready``
+   func  FF     setup +219.1 ``u_core_reset_sync/reset_copy_second``             ``vout_valid``
+   func  SS     hold +22.8   ``g_window_forward[7].u_window_bank/read_data[54]`` ``g_window_forward[7].u_window_bank/read_data[30]``
+   func  TT     hold +12.2   same                                                same
+   func  FF     hold +2.8    same                                                same
+   shift SS     setup +731.0 ``u_config/status_request``                         ``u_config/status_request_synchroniser/first_stage``
+   shift TT     setup +787.2 same                                                same
+   shift FF     setup +818.1 same                                                same
+   shift SS     hold +22.8   as in func                                          as in func
+   shift TT     hold +12.2   as in func                                          as in func
+   shift FF     hold +2.8    as in func                                          as in func
+   ===== ====== ============ =================================================== ====================================================
 
 Run 32
 ------
