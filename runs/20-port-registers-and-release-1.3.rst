@@ -227,10 +227,13 @@ Run 32
 Run 32 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ea5ad65 with an empty
 build folder, at the same thread counts. It started when run 31's view check failed, and it
 had not reached its sign-off when this record was written, so release 1.3 is not made and
-``v1.2`` stays the released block. Its stages up to the global route read as run 31's::
+``v1.2`` stays the released block. Its stages up to the detailed route read as run 31's::
 
    cts: setup wns 75.1 ps, tns 0.0 ps (slow), hold wns 9.5 ps (fast), cells 61885, cell area 9624.3 um2, run time 655 s
    groute: port skew of clk -17.7 ps at u_lookup_crossbar/g_queue[0].issue_entry[1]$_DFF_P_ (slow), 0 of 279 port registers beyond 35.4 ps
+   droute: setup wns 13.4 ps, tns 0.0 ps (slow), hold wns -6.0 ps (fast), cells 62055, cell area 9650.9 um2, run time 3635 s
+   droute: port skew of clk -24.4 ps at u_lookup_crossbar/g_queue[0].issue_entry[1]$_DFF_P_ (slow), 0 of 279 port registers beyond 45.4 ps
+   droute: port skew of clk +19.7 ps at u_fill_stage/vout_data[53]$_DFF_P_ (fast), 0 of 279 port registers beyond 45.4 ps
 
 Not run or not checked
 ----------------------
