@@ -173,6 +173,27 @@ hold +2.8 ps) and ``clocks``, which gives the port skew:
    FF       44.4 ps, 0 over                19.7 ps, 0 over                45.45 ps
    ======== ============================== ============================== ==============
 
+By tap, the port registers' arrivals from the mean at SS on the sign-off command's extraction
+(its own ``sink`` arrivals and port paths, 269 register clock pins) were:
+
+.. table::
+
+   === ========= ================== ==================
+   tap registers run 30 (ps)        run 31 (ps)
+   === ========= ================== ==================
+   0   6         -19.5 to -8.9      -24.5 to -13.0
+   1   44        -1.7 to +11.7      -5.9 to +7.1
+   2   28        -4.8 to +9.9       -9.9 to +8.4
+   3   56        -36.9 to +8.1      -16.1 to +7.5
+   4   38        -18.8 to +9.3      -18.0 to +11.9
+   5   20        -15.0 to -0.4      -13.1 to +0.5
+   6   64        +8.9 to +48.2      +3.8 to +20.5
+   7   13        -2.9 to +13.3      +2.4 to +16.8
+   === ========= ================== ==================
+
+Tap 6 came in by 27.7 ps and tap 3's early end by 20.8 ps. Tap 0's early end, the
+crossbar's scan-in and scan-out registers, moved out by 5 ps and is now the worst.
+
 Clock pin slew at TT reads 55.7 ps. The worst port register is now an early one
 (``u_lookup_crossbar/g_queue[0].issue_entry[1]``, a scan-in and scan-out register, 24.5 ps
 before the mean at SS). The ``vout_data`` gates, one buffer higher on tap 6, stand 3.9 to 12.0
@@ -225,9 +246,9 @@ Run 32
 ------
 
 Run 32 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ea5ad65 with an empty
-build folder, at the same thread counts. It started when run 31's view check failed, and it
-had not reached its sign-off when this record was written, so release 1.3 is not made and
-``v1.2`` stays the released block. Its stages up to the detailed route read as run 31's::
+build folder, at the same thread counts. It started when run 31's view check failed and ended
+in its ECO round when the session ended (``make: *** [flow/backend.mk:13:
+build/vrt/5_3_eco.odb] Killed``). Its stages up to the detailed route read as run 31's::
 
    cts: setup wns 75.1 ps, tns 0.0 ps (slow), hold wns 9.5 ps (fast), cells 61885, cell area 9624.3 um2, run time 655 s
    groute: port skew of clk -17.7 ps at u_lookup_crossbar/g_queue[0].issue_entry[1]$_DFF_P_ (slow), 0 of 279 port registers beyond 35.4 ps

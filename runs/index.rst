@@ -116,6 +116,9 @@ decided something is named in the last column.
    31    46345c3    global route   +28.2     0          +7.3     0          --    9,651      ``20-port-registers-and-release-1.3.rst``
    31    46345c3    detailed route +13.4     0          -6.0     0          0     9,651      ``20-port-registers-and-release-1.3.rst``
    31    46345c3    ECO round      +12.3     0          +2.8     0          0     9,669      ``20-port-registers-and-release-1.3.rst``
+   32    ea5ad65    clock tree     +75.1     0          +9.5     --         --    9,624      ``20-port-registers-and-release-1.3.rst``
+   32    ea5ad65    global route   +28.2     0          +7.3     0          --    9,651      ``20-port-registers-and-release-1.3.rst``
+   32    ea5ad65    detailed route +13.4     0          -6.0     0          0     9,651      ``20-port-registers-and-release-1.3.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -266,4 +269,7 @@ ECO round stopped on a hold check; its sign-off row fails the port skew of ``clo
 Trial 31a ran the tree and global route of 46345c3 from run 30's placed database at 6
 threads, and its global route database is byte for byte run 31's. Run 31 is a clean ``make
 signoff`` of 46345c3 that stopped at the view check (``20-port-registers-and-release-1.3.rst``),
-so its margins and correlation were run by hand on its databases and it has no sign-off row.
+so its margins and correlation were run by hand on its databases and it has no sign-off row. Run 32 is
+a clean ``make signoff`` of ea5ad65, which ended in its ECO round when the session ended. Run 33
+is the release run of 1.3, ``make signoff`` with ``--record --release`` from a clean checkout of
+1eb34d3 (flow files of ea5ad65) with an empty build folder.
