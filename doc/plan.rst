@@ -694,8 +694,8 @@ groups of at most 16 within 16 um, by their placed positions. Every group gets a
 same enable and test enable, placed in the middle of the group: the RTL's gate takes the group
 nearest to it and each other group a copy. A gate of more than 6 registers becomes ``ICGx4``,
 a smaller one stays the RTL's ``ICGx1``. The ungated registers of each clock are split into the
-same groups, each behind one ``BUFx4`` of about a gate's delay. In run 28 the 293 gates of the
-RTL became 1,476, and 133 group buffers took the ungated registers of both clocks. The tap
+same groups, each behind one ``BUFx4`` of about a gate's delay. In run 33 the 293 gates of the
+RTL became 1,439, and 146 group buffers took the ungated registers of both clocks. The tap
 trees then reach about 1,600 gate and buffer inputs in place of some 13,000 register pins, and
 no branch needs delay buffers for balance.
 
@@ -758,7 +758,8 @@ The global route stage measures the port registers again on its estimate of the 
 wires, at SS and FF, and fails where one stands further from the mean than 5% of the period
 less 10 ps, so a late register is found before the detailed route. From that estimate to
 extraction, run 30's port registers moved further from the mean by up to 9.1 ps at SS and 4.5
-ps at FF. The detailed route stage prints the same figures on its extraction.
+ps at FF. The detailed route stage prints the same figures on its extraction. In run 33 the
+sign-off command read the port skew of ``clk`` at 24.5, 17.3 and 19.7 ps at SS, TT and FF.
 
 Each stage from the tree on prints the mean arrival at SS and the number of hold buffers, and
 the tree stage prints the mean arrival split into the port to the taps, the tap to the gate
@@ -948,7 +949,8 @@ with extracted wires, before the ECO round.
                        (267.9 ps at most, at a scatter apron gate), so the margin is that
                        loss with about 10% in hand. Runs 21 and 25 lost 111.4 ps (97.8% covered).
                        Run 28, with the gate copies made at placement, lost 114.7 ps
-                       (98.4%), trial 30a 114.0 ps (99.0%) and run 30 95.2 ps (100%).
+                       (98.4%), trial 30a 114.0 ps (99.0%), run 30 95.2 ps (100%) and
+                       run 33 96.3 ps (100%).
    clock tree   75 ps  the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values. Run 17 lost 59.0 ps at
                        95% (68.2 ps at most, on the fill stage's ``half_beat``
@@ -958,7 +960,7 @@ with extracted wires, before the ECO round.
                        (99.9%). On the refitted estimate of fa6c13e, whose data resistance is 35%
                        above the fit on wire delays, trial 30a lost 66.0 ps at 95%
                        (104.5 ps at most), so the margin is that loss with about 10% in
-                       hand. Run 30 lost 54.5 ps (100%).
+                       hand. Run 30 lost 54.5 ps (100%), run 33 56.6 ps (100%).
    global route 40 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
@@ -966,7 +968,8 @@ with extracted wires, before the ECO round.
                        run 25 45.1 ps (93.7%, 65.6 ps at most), which is short. The loss rose with the margin, so it is left to the
                        estimate rather than to a larger margin. Run 27 lost 27.9 ps
                        (97.6%), run 28 31.3 ps (98.8%), trial 30a on the refitted
-                       estimate 28.1 ps (98.5%) and run 30 20.2 ps (97.1%).
+                       estimate 28.1 ps (98.5%), run 30 20.2 ps (97.1%) and run 33
+                       23.1 ps (97.6%).
    ============ ====== =================================================================
 
 The margins are run 17's losses with about 10% in hand from run 20 on
@@ -1012,7 +1015,8 @@ cell's worst setup slack at the slow corner stays at least 10 ps, about the wors
 the repairs left in run 27, and the check above still passes. Clock buffers, clock gates and
 other cells that drive the clock tree keep their masters. The footprints and pins match, so
 the wires still hold and nothing is routed again. In run 28 the swap took the SLVT share from
-20.3% to 1.6% and the block's setup slack from +22.9 to +10.6 ps.
+20.3% to 1.6% and the block's setup slack from +22.9 to +10.6 ps, and in run 33 from 20.3% to
+1.3% and from +16.0 to +12.3 ps.
 
 The repair takes slew first, with 10% in hand as at global route, because the detailed route
 can take a long net past the limit that the estimate kept it within (a 104 um scan hop at
@@ -1035,9 +1039,9 @@ once it is routed and extracted. With a 5 ps margin, the extraction after run 30
 read a scan-in check (``u_source_sequencer/project_column[2]/SI``) at -0.7 ps, and the next two
 rounds left it there. The third round's repair inserted nothing and ended with no endpoint
 under 5 ps, which fits a net left on the estimate by a buffer that the repair tried and took
-out again. With 10 ps the next extraction read +7.6 ps in run 30 and +2.8 ps in run 31. The
+out again. With 10 ps the next extraction read +7.6 ps in run 30 and +2.8 ps in runs 31 and 33. The
 worst hold slack fell from the margin to the next extraction by 5.7 ps in run 30 at 5 ps, by
-2.4 ps in run 30 at 10 ps and by 7.2 ps in run 31, which the 10 ps margin covers.
+2.4 ps in run 30 at 10 ps and by 7.2 ps in runs 31 and 33, which the 10 ps margin covers.
 
 Every cell that the repair left alone is locked while the new and resized cells are legalised.
 

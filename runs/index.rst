@@ -115,10 +115,15 @@ decided something is named in the last column.
    31    46345c3    clock tree     +75.1     0          +9.5     --         --    9,624      ``20-port-registers-and-release-1.3.rst``
    31    46345c3    global route   +28.2     0          +7.3     0          --    9,651      ``20-port-registers-and-release-1.3.rst``
    31    46345c3    detailed route +13.4     0          -6.0     0          0     9,651      ``20-port-registers-and-release-1.3.rst``
-   31    46345c3    ECO round      +12.3     0          +2.8     0          0     9,669      ``20-port-registers-and-release-1.3.rst``
+   31    46345c3    ECO round      +12.3     0          +2.8     0          0     9,668      ``20-port-registers-and-release-1.3.rst``
    32    ea5ad65    clock tree     +75.1     0          +9.5     --         --    9,624      ``20-port-registers-and-release-1.3.rst``
    32    ea5ad65    global route   +28.2     0          +7.3     0          --    9,651      ``20-port-registers-and-release-1.3.rst``
    32    ea5ad65    detailed route +13.4     0          -6.0     0          0     9,651      ``20-port-registers-and-release-1.3.rst``
+   33    1eb34d3    clock tree     +75.1     0          +9.5     --         --    9,624      ``20-port-registers-and-release-1.3.rst``
+   33    1eb34d3    global route   +28.2     0          +7.3     0          --    9,651      ``20-port-registers-and-release-1.3.rst``
+   33    1eb34d3    detailed route +13.4     0          -6.0     0          0     9,651      ``20-port-registers-and-release-1.3.rst``
+   33    1eb34d3    ECO round      +12.3     0          +2.8     0          0     9,668      ``20-port-registers-and-release-1.3.rst``
+   v1.3  1eb34d3    sign-off       +12.3     0          +2.8     0          0     9,668      ``20-port-registers-and-release-1.3.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -215,6 +220,11 @@ stage's estimate; the sign-off command gives the power of a sign-off row.
    29r   global route   400.7 ps     1,102        --
    29r   detailed route 343.9 ps     1,102        --
    29r   ECO round      343.9 ps     1,105        --
+   33    clock tree     363.0 ps     774          --
+   33    global route   338.2 ps     862          --
+   33    detailed route 343.7 ps     862          --
+   33    ECO round      343.7 ps     1,024        --
+   v1.3  sign-off       343.7 ps     1,024        8.35 mW
    ===== ============== ============ ============ ============
 
 Correlation and margins
@@ -245,6 +255,7 @@ margin. Run 13 had no layer fit.
    30a   92.6%        -1.3% (M5)  114.0 against 120  66.0 against 65    28.1 against 40
    30    91.1%        +10.1% (M7) 95.2 against 120   54.5 against 75    20.2 against 40
    31    90.3%        +4.5% (M7)  96.3 against 120   56.6 against 75    23.1 against 40
+   v1.3  90.3%        +4.5% (M7)  96.3 against 120   56.6 against 75    23.1 against 40
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -271,5 +282,7 @@ threads, and its global route database is byte for byte run 31's. Run 31 is a cl
 signoff`` of 46345c3 that stopped at the view check (``20-port-registers-and-release-1.3.rst``),
 so its margins and correlation were run by hand on its databases and it has no sign-off row. Run 32 is
 a clean ``make signoff`` of ea5ad65, which ended in its ECO round when the session ended. Run 33
-is the release run of 1.3, ``make signoff`` with ``--record --release`` from a clean checkout of
-1eb34d3 (flow files of ea5ad65) with an empty build folder.
+is the release run of 1.3, ``make signoff`` from a clean checkout of 1eb34d3 (flow files of
+ea5ad65) with an empty build folder. The sign-off command refused ``--record`` and
+``--release`` in one run, and was then run on run 33's database with each. Its ``v1.3`` row is
+the run with ``--record``. Every stage of run 33 gave run 31's figures.
