@@ -305,7 +305,8 @@ of the final netlist, the four-state reset check, the floorplan, cells, clock pi
 view checks pass with their bad cases failing as they must, and ``make margins`` passes
 (96.3 ps against 120, 56.6 against 75, 23.1 against 40). ``make correlation`` fails as listed,
 with run 31's figures (every layer within 5%, M7 +4.5%; slack 90.3% within 25 ps). The worst
-paths at each mode and corner are run 31's, above, to the 0.1 ps. The ``--release`` run,
+path of each mode and corner, read from the command's timing reports of both runs, has run
+31's start point, end point and slack (table above). The ``--release`` run,
 whose ``record`` check compared the figures with the renewed ``runs/signoff.csv``, ended::
 
    SIGNOFF PASS vrt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
