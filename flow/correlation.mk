@@ -56,8 +56,9 @@ correlation-bad: $(CORRELATION)/bad/estimate_nets.txt
 
 # stage margins
 # each stage writes its endpoint slacks at its end, and the clock tree and
-# global route also before their repair; the bad case takes 100 ps more off
-# every routed endpoint and must fail
+# global route also before their repair. The first bad case takes 100 ps more
+# off every routed endpoint; the second takes 200 ps off the worst endpoint of
+# the tree before its repair alone, which only a check on every endpoint sees.
 MARGIN_SLACKS ?= $(foreach stage,3_place 4_cts 5_1_groute,$(BUILD)/$(stage)_endpoints.txt)
 MARGIN_NEXT_SLACKS ?= $(foreach stage,4_cts_before_repair 5_1_groute_before_repair 5_2_droute,$(BUILD)/$(stage)_endpoints.txt)
 
@@ -74,5 +75,13 @@ margins-bad:
 	  --report $(CORRELATION)/bad/margins.txt
 	grep '^global route .* FAIL' $(CORRELATION)/bad/margins.txt
 	@echo "margins-bad: routed slacks 100 ps lower failed as they must"
+	awk 'FNR == NR { if ($$1 !~ /^#/ && (worst == "" || $$2 < worst)) { worst = $$2 ; pin = $$1 } ; next } \
+	  /^#/ { print ; next } { print $$1, ($$1 == pin ? $$2 - 200 : $$2) }' \
+	  $(firstword $(MARGIN_NEXT_SLACKS)) $(firstword $(MARGIN_NEXT_SLACKS)) > $(CORRELATION)/bad/tree_endpoints.txt
+	! python3 flow/margins.py --plan doc/plan.rst --slacks $(MARGIN_SLACKS) \
+	  --next-slacks $(CORRELATION)/bad/tree_endpoints.txt $(wordlist 2,3,$(MARGIN_NEXT_SLACKS)) \
+	  --report $(CORRELATION)/bad/margins_one.txt
+	grep '^placement .* FAIL' $(CORRELATION)/bad/margins_one.txt
+	@echo "margins-bad: one tree endpoint 200 ps lower failed as it must"
 
 .PHONY: rc-fit correlation correlation-bad margins margins-bad

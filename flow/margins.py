@@ -33,7 +33,6 @@ def main():
                         help="endpoint files of the clock tree and global route before their repair, and of the detailed route")
     parser.add_argument("--report", required=True)
     parser.add_argument("--endpoints", type=int, default=1000)
-    parser.add_argument("--share", type=float, default=95.0)
     arguments = parser.parse_args()
 
     margins = read_margins(arguments.plan)
@@ -45,7 +44,7 @@ def main():
     # is its slack there less the next stage's before that stage repairs, since
     # a margin is there so that the next stage starts without a violation
     lines = [f"setup slack lost to the next stage before its repair, on its {arguments.endpoints} worst clk endpoints, func mode, slow corner", ""]
-    lines.append("stage         margin  loss at 95%  largest loss  covered  result")
+    lines.append("stage         margin  loss at 95%  largest loss  covered  over  result  largest loss at")
     failed = False
     for index, stage in enumerate(STAGES):
         before = slacks[index]
@@ -54,16 +53,18 @@ def main():
         if len(worst) < arguments.endpoints:
             sys.exit(f"margins: {arguments.next_slacks[index]} holds {len(worst)} endpoints, {arguments.endpoints} expected")
         missing = [pin for pin in worst if pin not in before]
-        losses = numpy.array([before[pin] - after[pin] for pin in worst if pin in before])
-        covered = int((losses <= margins[stage]).sum())
-        share = 100 * covered / len(worst)
-        passed = share >= arguments.share and not missing
+        held = [pin for pin in worst if pin in before]
+        losses = numpy.array([before[pin] - after[pin] for pin in held])
+        largest = held[int(losses.argmax())]
+        over = int((losses > margins[stage]).sum())
+        share = 100 * (len(worst) - over - len(missing)) / len(worst)
+        passed = over == 0 and not missing
         failed = failed or not passed
         result = "PASS" if passed else "FAIL"
         if missing:
             result += f", {len(missing)} endpoints not in {arguments.slacks[index]}"
-        lines.append(f"{stage:12s} {margins[stage]:4.0f} ps {numpy.percentile(losses, arguments.share):9.1f} ps "
-                     f"{losses.max():10.1f} ps {share:7.1f}%  {result}")
+        lines.append(f"{stage:12s} {margins[stage]:4.0f} ps {numpy.percentile(losses, 95):9.1f} ps "
+                     f"{losses.max():10.1f} ps {share:7.1f}% {over:5d}  {result}  {largest}")
     lines.append("")
     lines.append(f"margins: {'FAIL' if failed else 'PASS'}")
 

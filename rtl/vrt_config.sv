@@ -50,6 +50,7 @@ module vrt_config (
   logic [8:0]  held_threshold;
   logic [10:0] held_width;
   logic [10:0] held_height;
+  logic        commit_request;
   logic        commit_apply;
 
   logic        config_request;
@@ -139,14 +140,17 @@ module vrt_config (
   assign width_next = write_frame ? write_data[10:0] : staged_width;
   assign height_next = write_frame ? write_data[26:16] : staged_height;
 
-  // commit, held back while the configuration is acknowledged
-  assign commit_apply = commit_pending & ~config_acknowledge;
+  // a commit applies in its own data phase unless the configuration is
+  // acknowledged. One that waits loads the staged values of the cycle in
+  // which it applies.
+  assign commit_request = write_commit & write_data[0];
+  assign commit_apply = (commit_pending | commit_request) & ~config_acknowledge;
 
   always_ff @(posedge hclk) begin
     if (hreset) begin
       commit_pending <= 1'b0;
     end else begin
-      commit_pending <= (commit_pending | (write_commit & write_data[0])) & ~commit_apply;
+      commit_pending <= (commit_pending | commit_request) & ~commit_apply;
     end
   end
 

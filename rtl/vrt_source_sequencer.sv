@@ -178,7 +178,8 @@ module vrt_source_sequencer #(
 
   assign project_column = tile_column;
 
-  // configuration copy, requested ahead while the previous tile drains
+  // configuration copy, requested once the next tile is held, so that a
+  // commit applied before its descriptor was taken reaches it
   assign start = (state == READY) & cfg_fresh & buffer_free;
 
   always_ff @(posedge clk) begin
@@ -187,7 +188,7 @@ module vrt_source_sequencer #(
       cfg_pending <= 1'b0;
       cfg_fresh <= 1'b0;
     end else begin
-      cfg_request <= ~cfg_fresh & ~cfg_pending & ~cfg_request & ((state != READ) | issue_done);
+      cfg_request <= ~cfg_fresh & ~cfg_pending & ~cfg_request & (state == READY);
       if (cfg_request) begin
         cfg_pending <= 1'b1;
       end else if (cfg_ready) begin
