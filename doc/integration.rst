@@ -52,8 +52,8 @@ When both resets are asserted together, as at power-up, ``rst_n`` must not be re
 ``hresetn``. At power-up the top must start both clocks with both resets low, keep ``hresetn``
 low for at least 4 ``hclk`` cycles and ``rst_n`` for at least 4 ``clk`` cycles, release
 ``hresetn`` on an ``hclk`` edge, and release ``rst_n`` at the same time or later. The core asks
-for its first configuration copy as soon as its reset ends, and the held set that it copies is
-cleared only by the fabric reset. A reset of one domain alone may be asserted at any time,
+for its first configuration copy once it holds the first tile, and that copy completes only
+after the fabric reset has ended. A reset of one domain alone may be asserted at any time,
 including in the middle of traffic or of a handshake.
 
 After ``rst_n`` the core clears both tile buffers before ``vin_ready`` and ``desc_ready`` rise,

@@ -93,7 +93,7 @@ it lies in the previous frame.
    12:8   tile column     0 to 31, in units of 64 blocks
    18:13  tile row        0 to 63, in units of 32 blocks
    19     row start       the window is loaded whole for this tile
-   20     frame start     first tile of a frame
+   20     frame start     first tile of a frame; no effect on the output
    47:21  reserved        ignored
    ====== =============== ======================================================
 
@@ -105,12 +105,14 @@ field.
 Vector beats
 ~~~~~~~~~~~~
 
-Each descriptor is followed on ``vin`` by the vector beats of its window. A tile with row start
-set takes 1,152 beats for window columns ``64 tx - 16`` to ``64 tx + 79``. Any other tile takes
-768 beats for the 64 columns ``64 tx + 16`` to ``64 tx + 79`` that its predecessor in the row
-did not load. The beats of one column come together, in increasing column order. Within a
-column the six beats of the forward field come first, then the six of the backward field, each
-from the top of the window down. Vector ``k`` of a beat (bits ``16 k + 15`` to ``16 k``) is
+Each descriptor is followed on ``vin`` by the vector beats of its window. The beats of a tile
+may be offered before its descriptor is taken. A tile with row start set takes 1,152 beats for
+window columns ``64 tx - 16`` to ``64 tx + 79``. Any other tile takes 768 beats for the 64
+columns ``64 tx + 16`` to ``64 tx + 79`` that its predecessor in the row did not load. Apart
+from the first descriptor after a core reset, a descriptor without row start must directly
+follow that of tile column ``tx - 1`` of the same tile row. The beats of one column come
+together, in increasing column order. Within a column the six beats of the forward field come
+first, then the six of the backward field, each from the top of the window down. Vector ``k`` of a beat (bits ``16 k + 15`` to ``16 k``) is
 block row ``32 ty - 8 + 8 g + k`` of the column, where ``g`` is the beat's place among the six
 of its field.
 
@@ -155,19 +157,29 @@ register is 32 bits wide, and bits not listed read as 0 and are ignored on write
                                                background motion vector
    0x008   THRESHOLD   RW     0x0000_0010      8:0 foreground threshold, in vector code units
    0x00C   FRAME       RW     0x0438_0780      10:0 picture width, 26:16 picture height, in blocks
-   0x010   COMMIT      RW     0x0000_0000      0 commit pending; writing 1 requests a commit
-   0x014   STATUS      RO     0x0000_0000      15:0 tiles sent since the core reset, modulo 2^16;
-                                               16 the first tile after the core reset was not a
-                                               row start
+   0x010   COMMIT      RW     0x0000_0000      0 commit pending; writing 1 requests a commit,
+                                               writing 0 has no effect
+   0x014   STATUS      RO     0x0000_0000      15:0 tiles sent since the core reset, modulo 2^16,
+                                               a tile counting once its last beat has
+                                               transferred on ``vout``; 16 the first descriptor
+                                               after the core reset was not a row start, set
+                                               when that descriptor is taken and kept until the
+                                               next core reset
    ======= =========== ====== ================ ==================================================
 
 BACKGROUND, THRESHOLD and FRAME are staging registers, and reads return the staged value. A
-commit copies all three into the held set, which the core copies before every tile. A value
-written to a staging register therefore reaches the core only after a commit, and then from
-the first tile whose copy is taken after the commit is applied.
+commit copies all three into the held set. The core copies the held set for each tile after
+that tile's descriptor has been transferred on ``desc`` and before the tile's first beat is
+offered on ``vout``. A commit has been applied once COMMIT bit 0 reads 0. A set whose commit is
+applied before a tile's descriptor is transferred is used for that tile and the tiles after it,
+so software commits a new set before it sends the descriptor of the first tile that needs it.
+A commit applied after the descriptor transfer and before the tile's first output beat may or
+may not reach that tile.
 
-STATUS is a snapshot of the core's status, renewed continuously by the status handshake. It
-lags the core by a few microseconds at most and always shows one whole snapshot.
+STATUS is a snapshot of the core's status, renewed continuously by the status handshake, and
+always shows one whole snapshot. While neither domain is in reset, a read of STATUS counts every
+tile whose last beat transferred on ``vout`` at least 20 ``hclk`` cycles and 10 ``clk`` cycles
+before the read's data phase.
 
 Transfers
 ~~~~~~~~~
@@ -183,7 +195,9 @@ and change nothing:
 - a write to ID or STATUS.
 
 Write data is taken in the data phase. A read in the cycle after a write to the same register
-returns the new value.
+returns the new value, except at COMMIT. A commit written while no configuration copy is in
+progress is applied in its own data phase, so a read of COMMIT in the next transfer returns 0.
+A commit written during a copy waits for it, and COMMIT then reads 1 until it is applied.
 
 Where requests meet
 -------------------
@@ -217,8 +231,15 @@ or resource, or else defines it as below.
                                            the whole new set
    a commit request while one is pending   the requests merge into one commit of the staged values
                                            at the time it is applied
-   a write to a staging register and a     the commit copies the value written in the same data phase
-   commit in consecutive transfers         or earlier
+   a commit and a write to a staging       a commit applied in its own data phase copies the values
+   register in the next transfer           staged before it, without that write. A commit that waits
+                                           for a copy copies the values staged when it is applied,
+                                           including a write in that data phase.
+   a write to a staging register and a     the commit copies the written value
+   commit in the next transfer
+   a commit and a tile's descriptor        a commit applied before the descriptor is transferred
+                                           reaches that tile. For one applied after the transfer and
+                                           before the tile's first output beat, the order is free.
    ======================================= ==========================================================
 
 Resets
@@ -237,9 +258,8 @@ Resets
    ========= =============================== ==========================================================
 
 When both resets are asserted together, as at power-up, ``rst_n`` must not be released before
-``hresetn``. The core requests its first configuration copy right after its reset, and the
-fabric side must be out of its own reset by then, or the core could copy a held set that the
-fabric reset has not yet cleared.
+``hresetn``. The core requests its first configuration copy once it holds the first tile after
+its reset, and the copy completes only when the fabric domain is out of reset.
 
 While the core domain is in reset, ``vin_ready``, ``desc_ready`` and ``vout_valid`` are low.
 After the core reset ends, the core clears both tile buffers, one word of every bank a cycle,
@@ -255,9 +275,10 @@ it is in reset, so when both resets are asserted together STATUS reads 0 at leas
 reset has ended.
 
 A reset of one domain alone leaves the other running. If it falls during a configuration copy,
-the core discards the copy and requests a new one, and if it falls during a status snapshot,
-the fabric keeps its previous snapshot and requests a new one. The core therefore always works
-with the whole old set or the whole new one, and STATUS always shows one whole snapshot.
+the core discards the copy and requests a new one, and if a core reset falls during a status
+snapshot, the fabric keeps its previous snapshot and requests a new one. The core therefore
+always works with the whole old set or the whole new one, and STATUS always shows one whole
+snapshot.
 
 After ``rst_n`` the engine restarts both streams with a descriptor and the beats that follow it.
 If that first descriptor is not a row start, STATUS bit 16 is set, because the window of that

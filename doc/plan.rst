@@ -235,7 +235,7 @@ Tile sequence
 A descriptor passes from its port register, or from the skid register behind it, into the
 load register of the loader, which then takes the beats of its window. After the last beat the
 tile moves to the loader's wait register, which holds one tile. The sequencer takes a waiting
-tile when it is idle. It starts the tile when it holds a configuration copy that no tile has
+tile when it is idle, and then asks for a configuration copy. It starts the tile when it holds a configuration copy that no tile has
 used yet, and the scatter unit is not projecting and has a clear tile buffer. It then reads
 the 2,304 source words of the tile, those of the forward window first, column by column and
 each column from the top.
@@ -494,8 +494,9 @@ overflow.
 Configuration crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer asks for a configuration copy as soon as it has issued the last source read of a
-tile, so the copy overlaps the tile's drain. The request register on ``clk`` passes through a
+The sequencer asks for a configuration copy once the loader has handed it the next tile, so
+that a commit applied before that tile's descriptor was transferred reaches the tile. The
+request register on ``clk`` passes through a
 two-flop synchroniser on ``hclk`` to the acknowledge register, which rises only in a cycle in
 which no commit is applied. The acknowledge passes through a two-flop synchroniser on ``clk``.
 In the first cycle of the synchronised acknowledge the core registers the held set into its
@@ -503,13 +504,18 @@ capture registers, and it keeps them when the synchronised acknowledge is still 
 cycles later. It then loads the set into the configuration registers and drops the request.
 A copy takes eight ``clk`` cycles and three ``hclk`` cycles, plus the phase of the two clocks,
 which is 16 to 20 ``clk`` cycles. The sequencer loads the configuration registers of the tile
-from the copy when the tile starts.
+from the copy when the tile starts. The copy falls between two tiles and adds up to 20 ``clk``
+cycles to each, about 0.4% of a tile at the target rate.
 
 The status snapshot runs the other way, without a pause. The fabric side raises its request
 whenever its synchronised acknowledge is low. The core side registers the tile count and the
 start flag in the first cycle of the synchronised request and raises its acknowledge. The
 fabric side captures the snapshot and keeps it when its synchronised acknowledge is still high
-three ``hclk`` cycles later, and then loads STATUS.
+three ``hclk`` cycles later, and then loads STATUS. STATUS is loaded at most 7 ``hclk`` cycles
+after the snapshot is taken, and snapshots follow each other within 11 ``hclk`` and 8 ``clk``
+cycles. With the cycle that the tile count takes after the last output beat, a tile is counted
+in STATUS at most 18 ``hclk`` and 9 ``clk`` cycles after that beat, which the interface
+rounds up to 20 and 10.
 
 The capture registers on both sides have no reset, so that no reset logic sits on a crossing
 path.
@@ -580,7 +586,11 @@ each load the four projection banks to 40%, so queues of a few entries a bank ho
 A row start loads 96 columns, and its first 32 columns take slots that the last tile of the
 previous row still reads, so its beats wait until that tile ends. The dense-motion workload of
 the testbench prints ``FIGURE lane_rate``, the source vectors a lane a cycle over the tiles
-after the first, which must be at least 0.45.
+after the first, which must be at least 0.45. Its picture is 256 by 64 blocks, eight tiles at
+phase 128. In both fields 24 rectangles of 6 to 40 by 4 to 20 blocks move by up to 60 pixels
+horizontally and 15 pixels vertically over a background that pans by (-10, +1.5) pixels, and
+each component carries up to 3 code units of noise. BACKGROUND holds the pan and THRESHOLD is
+20. The vectors, descriptors and output are sent without gaps or stalls.
 
 Clocks, resets and crossings
 ----------------------------
@@ -933,8 +943,9 @@ that each stage writes at its end, in func mode at the slow corner, with those t
 stage writes before its repair under the flow's constraints, which differ from func only on the
 scan enable's paths. A stage's loss on an endpoint is its slack there less the
 next stage's, taken on the 1,000 worst ``clk`` endpoints of the next stage. The margin must
-be at least the loss on 95% of them. The next stage after global route is the detailed route
-with extracted wires, before the ECO round.
+cover the loss on every one of them, and the check reports each stage's largest loss and its
+endpoint. The next stage after global route is the detailed route with extracted wires, before
+the ECO round.
 
 .. table::
 
