@@ -96,6 +96,31 @@ def object_fields(picture, seed, count, background, largest, spread):
     return picture.field(forward), picture.field(backward)
 
 
+def centred_fields(picture, seed, centres):
+    # cells of 3 by 2 blocks move close to one of the centre vectors, or apart from their neighbours
+    def kind(x, y):
+        return garbage(seed, x // 3, y // 2) % (len(centres) + 1)
+
+    def apart(x, y):
+        return 56 if (x // 3) % 2 else -56, 32 if (y // 2) % 2 else -32
+
+    def forward(x, y):
+        index = kind(x, y)
+        if index == len(centres):
+            return code(*apart(x, y))
+        centre = centres[index]
+        return code(centre[0] + noise(seed + 1, x, y, 8), centre[1] + noise(seed + 2, x, y, 8))
+
+    def backward(x, y):
+        index = kind(x, y)
+        if index == len(centres):
+            motion = apart(x, y)
+            return code(-motion[0], -motion[1])
+        centre = centres[index]
+        return code(-centre[0] + noise(seed + 3, x, y, 8), -centre[1] + noise(seed + 4, x, y, 8))
+    return picture.field(forward), picture.field(backward)
+
+
 class Case:
     def __init__(self, name, picture, phase, configs, forward, backward):
         self.name = name
@@ -416,7 +441,40 @@ def apron():
     return case
 
 
-BUILDERS = (smooth, workload, stalls, edges, collide, cover, apron, core_reset, fabric_reset, handshake, registers)
+def idle_commit():
+    picture = Picture(1920, 1080, 121)
+    centres = ((0, 0), (90, -40))
+    configs = [model.Config(model.vector(*centres[0]), 20, picture.width, picture.height),
+               model.Config(model.vector(*centres[1]), 3, picture.width, picture.height)]
+    forward, backward = centred_fields(picture, 122, centres)
+    case = Case("idle_commit", picture, 64, configs, forward, backward)
+
+    # two tiles of one row, then the first tile of the next frame
+    case.tiles.append(model.Descriptor(64, 5, 3, row_start=True, frame_start=True))
+    case.tiles.append(model.Descriptor(64, 6, 3, row_start=False))
+    case.tiles.append(model.Descriptor(64, 0, 0, row_start=True, frame_start=True))
+    case.segment(0, 2)
+    case.segment(2, 1)
+    return case
+
+
+def commit_then_stage():
+    picture = Picture(256, 32, 131)
+    centres = ((-20, 10), (60, -30))
+    configs = [model.Config(model.vector(*centres[0]), 6, picture.width, picture.height),
+               model.Config(model.vector(*centres[1]), 30, 240, 28)]
+    forward, backward = centred_fields(picture, 132, centres)
+    case = Case("commit_then_stage", picture, 160, configs, forward, backward)
+
+    # one tile at a time
+    first, count = case.frame()
+    for index in range(first, first + count):
+        case.segment(index, 1)
+    return case
+
+
+BUILDERS = (smooth, workload, stalls, edges, collide, cover, apron, core_reset, fabric_reset, handshake, registers,
+            idle_commit, commit_then_stage)
 
 
 def main():
@@ -428,7 +486,7 @@ def main():
             continue
         case = build()
         tiles, beats = write_case(case, CASES / case.name)
-        print("%-13s %2d tiles, %2d configurations, %5d beats, %3d tied targets" %
+        print("%-17s %2d tiles, %2d configurations, %5d beats, %3d tied targets" %
               (case.name, tiles, len(case.configs), beats, collisions(case)))
 
 
