@@ -344,6 +344,19 @@ module vrt_tb;
       expected_start_error = !tile_row_start[first];
   endtask
 
+  // the tiles from first on must use the newest held set alone
+  task automatic expect_newest_set(input int first);
+    for (int i = first; i < play_count; i++)
+      play_lower_epoch[i] = epoch_started;
+  endtask
+
+  task automatic play_newest_set(input int segment, input logic after_core_reset);
+    int first;
+    first = play_count;
+    play_segment(segment, after_core_reset);
+    expect_newest_set(first);
+  endtask
+
   task automatic wait_output_done();
     wait (out_position == play_count);
   endtask
@@ -928,7 +941,7 @@ module vrt_tb;
     epoch_at_last_load = epoch_confirmed;
   endtask
 
-  task automatic finish_run();
+  task automatic finish_checks();
     wait_output_done();
     vout_stall_percent = 0;
     repeat (200)
@@ -936,6 +949,10 @@ module vrt_tb;
     if (vout_valid)
       fail("an output beat is offered after the last tile");
     check_status();
+  endtask
+
+  task automatic finish_run();
+    finish_checks();
     $display("tiles received %0d, core resets %0d, fabric resets %0d, configuration epochs %0d", tiles_received,
              core_resets, fabric_resets, epoch_count);
     $display("BENCH PASS");
@@ -1034,7 +1051,31 @@ module vrt_tb;
     wait_clk(test_draw(8));
     rst_n = 1'b1;
     epoch_at_last_load = epoch_confirmed;
+    finish_checks();
+    check_idle_commit();
     finish_run();
+  endtask
+
+  // a set committed while the core is idle, or after its reset and before the first descriptor, reaches
+  // the next tile
+  task automatic check_idle_commit();
+    case_folder = "tests/cases/idle_commit";
+    $display("case %s", case_folder);
+    load_case();
+    start_run(0);
+    expect_newest_set(play_count - segment_tiles[0]);
+    wait_output_done();
+
+    // idle
+    commit_config(1, 1'b0);
+    play_newest_set(1, 1'b0);
+    wait_output_done();
+
+    // commit after the core reset ends, before the first descriptor
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_clk(40 + test_draw(100));
+    commit_config(0, 1'b0);
+    play_newest_set(1, 1'b1);
   endtask
 
   // waits until a tile must have copied the held set as it is now: the tile after one that loads from now on
@@ -1286,7 +1327,49 @@ module vrt_tb;
       wait_clk(test_draw(3000));
       commit_config(i % 3, 1'b0);
     end
+    finish_checks();
+    check_commit_then_stage();
     finish_run();
+  endtask
+
+  // a commit while the block is idle takes the set staged before it, and none of the staging writes in
+  // the transfers right after it
+  task automatic check_commit_then_stage();
+    case_folder = "tests/cases/commit_then_stage";
+    $display("case %s", case_folder);
+    load_case();
+    start_run(0);
+    expect_newest_set(play_count - segment_tiles[0]);
+    wait_output_done();
+
+    // commit, then the other set staged in the next three transfers
+    ahb_read_check(COMMIT, 32'h0);
+    ahb_clear();
+    ahb_add_write(COMMIT, 32'h1);
+    ahb_add_write(BACKGROUND, config_background[1]);
+    ahb_add_write(THRESHOLD, config_threshold[1]);
+    ahb_add_write(FRAME, config_frame[1]);
+    ahb_add_read(BACKGROUND, 1'b1, config_background[1]);
+    ahb_add_read(THRESHOLD, 1'b1, config_threshold[1]);
+    ahb_add_read(FRAME, 1'b1, config_frame[1]);
+    epoch_start(0);
+    ahb_execute(1'b0);
+    wait_commit_applied();
+
+    // the first tile copies the held set after these transfers, the second after the first one drains
+    for (int segment = 1; segment < 3; segment++) begin
+      play_newest_set(segment, 1'b0);
+      wait_output_done();
+    end
+
+    // an idle commit is applied in its own data phase
+    ahb_clear();
+    ahb_add_write(COMMIT, 32'h1);
+    ahb_add_read(COMMIT, 1'b1, 32'h0);
+    epoch_start(1);
+    ahb_execute(1'b0);
+    epoch_confirm();
+    play_newest_set(3, 1'b0);
   endtask
 
   task automatic run_test();
