@@ -8,7 +8,7 @@ source flow/corners.tcl
 # one session extracted run 20's ECO database and then routed it), so a round
 # extracts only after its save.
 set round $::env(ECO_ROUND)
-set eco_rounds 3
+set eco_rounds 4
 if { $round == 1 } {
   set input $::env(BUILD)/5_2_droute.odb
 } else {
@@ -286,21 +286,53 @@ dict for {name net} $nets {
 }
 puts "eco: round $round: $added cells added, $resized resized, [llength $changed] changed, [llength $neighbours] beside them, $rerouted nets routed again"
 
-set route_start [clock seconds]
-utl::teeStringBegin
-set route_stopped [catch {
-  detailed_route \
-    -output_drc $::env(BUILD)/5_3_eco_round${round}_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-} route_message]
-set route_log [utl::teeStringEnd]
-if { $route_stopped } {
-  if { $full_route } {
-    error "eco: round $round: the router stopped routing every net: $route_message"
+proc route_round {round} {
+  utl::teeStringBegin
+  set stopped [catch {
+    detailed_route \
+      -output_drc $::env(BUILD)/5_3_eco_round${round}_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if { $stopped } {
+    append log $message
   }
+  return [list $stopped $message $log]
+}
+
+set route_start [clock seconds]
+lassign [route_round $round] route_stopped route_message route_log
+if { $route_stopped && $full_route } {
+  error "eco: round $round: the router stopped routing every net: $route_message"
+}
+
+# pins without access point
+# a kept wire on an untouched pin next to a moved or new cell can leave that
+# pin without an access point (DRT-1231 on scan inputs in run 34's ECO
+# rounds), so the signal nets of each such pin's cell lose their wires and the
+# route runs once more before the round gives up on the incremental route
+if { $route_stopped } {
   puts "eco: round $round: the router stopped: $route_message"
-  append route_log $route_message
+  set reopened 0
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst == "NULL" } {
+      error "eco: round $round: no cell for the pin $pin that the router named"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr reopened
+      }
+    }
+  }
+  puts "eco: round $round: $reopened nets on pins without access point routed again"
+  lassign [route_round $round] route_stopped route_message route_log
+  if { $route_stopped } {
+    puts "eco: round $round: the router stopped again: $route_message"
+  }
 }
 global_connect
 
