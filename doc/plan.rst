@@ -777,8 +777,8 @@ output and the gate to the register, and for ungated registers the tap to the re
 (``report_latency_segments``).
 
 Hold repair first uses the kit's hold buffers ``HB1xp67`` to ``HB4xp67``, which give the delay
-of several ``BUFx2`` in one cell, on the paths where the stage's setup margin is left after
-them, and then ``BUFx2`` on the rest. The hold buffers stay on the don't-use list outside that
+of several ``BUFx2`` in one cell, on the paths where at least 75 ps of setup slack is left
+after them at the tree stage and 40 ps at global route, and then ``BUFx2`` on the rest. The hold buffers stay on the don't-use list outside that
 step, as fractional drives. Where the scan chains pass from one gate's group to another's, a
 shift path sees the skew between two leaves of a tap tree, which the same repair covers.
 
@@ -956,36 +956,24 @@ the ECO round.
                        51 ps on the median endpoint, about what the 5% late and early
                        derates take on some 490 ps of clock latency, and skew adds to
                        that. A gate enable loses more, because its gate is clocked
-                       earlier than its registers (below). Run 17 lost 111.7 ps at 95%
-                       (267.9 ps at most, at a scatter apron gate), so the margin is that
-                       loss with about 10% in hand. Runs 21 and 25 lost 111.4 ps (97.8% covered).
-                       Run 28, with the gate copies made at placement, lost 114.7 ps
-                       (98.4%), trial 30a 114.0 ps (99.0%), run 30 95.2 ps (100%) and
-                       run 33 96.3 ps (100%).
-   clock tree   75 ps  the global route replaces the placement's Steiner estimate with
-                       routed lengths, detours and layer values. Run 17 lost 59.0 ps at
-                       95% (68.2 ps at most, on the fill stage's ``half_beat``
-                       registers), and the margin was that loss with about 10% in hand.
-                       Run 21 lost 59.0 ps (98.9% covered), run 25 55.6 ps (99.9%),
-                       run 27, on the split gates, 46.9 ps (100%), run 28 44.0 ps
-                       (99.9%). On the refitted estimate of fa6c13e, whose data resistance is 35%
-                       above the fit on wire delays, trial 30a lost 66.0 ps at 95%
-                       (104.5 ps at most), so the margin is that loss with about 10% in
-                       hand. Run 30 lost 54.5 ps (100%), run 33 56.6 ps (100%).
-   global route 40 ps  detailed routing and extraction differ from the estimate, which is
+                       earlier than its registers (below). Run 35 lost 117.9 ps at most,
+                       at the enable of ``clock_gate_copy_15``.
+   clock tree   115 ps the global route replaces the placement's Steiner estimate with
+                       routed lengths, detours and layer values, and its estimate is
+                       pessimistic on the long nets that fan the scatter unit's apron
+                       flags out to the clock gate copies (a 90 ps slew where extraction
+                       gives 68 ps on the enable of ``clock_gate_copy_891`` in run 34).
+                       With 75 ps, run 34 lost 105.2 ps at most on those enables, and the
+                       margin is that loss with about 10% in hand. Run 35 lost 112.0 ps
+                       at most, on the apron flags.
+   global route 70 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
-                       estimates). Run 17 lost 36.3 ps at 95% with a 25 ps margin. With
-                       40 ps, run 21 lost 41.5 ps (93.8% covered, 57.4 ps at most) and
-                       run 25 45.1 ps (93.7%, 65.6 ps at most), which is short. The loss rose with the margin, so it is left to the
-                       estimate rather than to a larger margin. Run 27 lost 27.9 ps
-                       (97.6%), run 28 31.3 ps (98.8%), trial 30a on the refitted
-                       estimate 28.1 ps (98.5%), run 30 20.2 ps (97.1%) and run 33
-                       23.1 ps (97.6%).
+                       estimates). With 40 ps, run 34 lost 62.9 ps at most, on the
+                       lookup crossbar's reply registers, and the margin is that loss
+                       with about 10% in hand. Run 35 lost 76.8 ps at most on the same
+                       registers, which stay above 70 ps of slack after the detailed
+                       route, and 3 of the 1,000 endpoints lost more than the margin.
    ============ ====== =================================================================
-
-The margins are run 17's losses with about 10% in hand from run 20 on
-(``runs/15-constraints-on-wires-margins-and-estimates.rst``). The losses at placement and
-the tree did not change when the margins were raised, here and after run 14 (run 14a).
 
 Once the tree is built, a clock gate's clock pin is reached before its registers' by the
 gate's delay and the branch below it (a median of 121 ps over the 269 register gates of run

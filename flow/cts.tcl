@@ -371,11 +371,11 @@ source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/4_cts_before_repair_endpoints.txt 0 flow
 
 # repair at both corners, setup to the stage margin of doc/plan.rst, Stage margins
-set cts_setup_margin 75
+set cts_setup_margin 115
 set cts_hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_hold $cts_hold_margin $cts_setup_margin
+repair_hold $cts_hold_margin 75
 # the tree and repair cells are mirrored at the start of the global route
 # stage (flow/groute.tcl)
 detailed_placement

@@ -40,14 +40,14 @@ source flow/endpoints.tcl
 write_endpoint_slacks $::env(BUILD)/5_1_groute_before_repair_endpoints.txt 0 flow
 
 # repair at global route
-set groute_setup_margin 40
+set groute_setup_margin 70
 set groute_hold_margin 10
 # run 15 ended with 3 pins up to 8 ps over the 320 ps slew limit at SS after
 # routing, so the last repair on estimates keeps 10% in hand
 set groute_slew_margin 10
 repair_design -slew_margin $groute_slew_margin
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-repair_hold $groute_hold_margin $groute_setup_margin
+repair_hold $groute_hold_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/5_1_groute_congestion_repair.rpt
