@@ -121,55 +121,64 @@ set eco_setup_margin 0
 set eco_hold_margin 10
 set eco_slew_margin 10
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
 
-# loads still over the slew limit
-# repair_design leaves a net whose driver is already the largest buffer and
-# whose far loads read just over the limit once routed (four scan enable pins
-# of clock gate copies at 320.1 ps on run 27's detailed route, behind one
-# BUFx16f with 47 loads), so such loads get a buffer of their own
-sta::redirect_string_begin
-report_check_types -max_slew -violators -no_line_splits
-set slew_report [sta::redirect_string_end]
-set far_loads [dict create]
-foreach line [split $slew_report \n] {
-  if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
-    set pin [get_pins $pin_name]
-    if { [get_property $pin direction] == "input" } {
-      dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+# a round after a stopped incremental route only routes every net again
+# the input's extraction then holds unrouted nets or markers, and a repair on
+# it left hold at -2.1 ps after the full route in run 35, so the repair waits
+# for the next round's extraction of whole wires
+if { $full_route } {
+  puts "eco: round $round: no repair on the extraction of a stopped route"
+} else {
+  repair_design -slew_margin $eco_slew_margin
+
+  # loads still over the slew limit
+  # repair_design leaves a net whose driver is already the largest buffer and
+  # whose far loads read just over the limit once routed (four scan enable pins
+  # of clock gate copies at 320.1 ps on run 27's detailed route, behind one
+  # BUFx16f with 47 loads), so such loads get a buffer of their own
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set slew_report [sta::redirect_string_end]
+  set far_loads [dict create]
+  foreach line [split $slew_report \n] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+      set pin [get_pins $pin_name]
+      if { [get_property $pin direction] == "input" } {
+        dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+      }
     }
   }
-}
-set far_master [[ord::get_db] findMaster [lindex $tech_clock_buffers 1]]
-set far_index 0
-dict for {net_name pins} $far_loads {
-  incr far_index
-  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
-  set net [[lindex $iterms 0] getNet]
-  set buffer [odb::dbInst_create $block $far_master eco_round${round}_far_$far_index]
-  set far_net [odb::dbNet_create $block eco_round${round}_far_${far_index}_net]
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-    $iterm disconnect
-    $iterm connect $far_net
+  set far_master [[ord::get_db] findMaster [lindex $tech_clock_buffers 1]]
+  set far_index 0
+  dict for {net_name pins} $far_loads {
+    incr far_index
+    set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+    set net [[lindex $iterms 0] getNet]
+    set buffer [odb::dbInst_create $block $far_master eco_round${round}_far_$far_index]
+    set far_net [odb::dbNet_create $block eco_round${round}_far_${far_index}_net]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    $buffer setPlacementStatus PLACED
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-  $buffer setPlacementStatus PLACED
-}
-global_connect
-puts "eco: round $round: [dict size $far_loads] nets with loads over the slew limit after repair_design took a buffer for them"
+  global_connect
+  puts "eco: round $round: [dict size $far_loads] nets with loads over the slew limit after repair_design took a buffer for them"
 
-# buffering needs a tree of global routes for each net, which the routed
-# database no longer matches (RSZ-0074 on run 13), so setup is repaired by
-# sizing, threshold swaps and pin swaps alone
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_hold $eco_hold_margin $eco_setup_margin
+  # buffering needs a tree of global routes for each net, which the routed
+  # database no longer matches (RSZ-0074 on run 13), so setup is repaired by
+  # sizing, threshold swaps and pin swaps alone
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+  repair_hold $eco_hold_margin $eco_setup_margin
+}
 
 # legal placement
 # the cells that the repair left alone are locked, so that only new and
@@ -286,53 +295,21 @@ dict for {name net} $nets {
 }
 puts "eco: round $round: $added cells added, $resized resized, [llength $changed] changed, [llength $neighbours] beside them, $rerouted nets routed again"
 
-proc route_round {round} {
-  utl::teeStringBegin
-  set stopped [catch {
-    detailed_route \
-      -output_drc $::env(BUILD)/5_3_eco_round${round}_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if { $stopped } {
-    append log $message
-  }
-  return [list $stopped $message $log]
-}
-
 set route_start [clock seconds]
-lassign [route_round $round] route_stopped route_message route_log
-if { $route_stopped && $full_route } {
-  error "eco: round $round: the router stopped routing every net: $route_message"
-}
-
-# pins without access point
-# a kept wire on an untouched pin next to a moved or new cell can leave that
-# pin without an access point (DRT-1231 on scan inputs in run 34's ECO
-# rounds), so the signal nets of each such pin's cell lose their wires and the
-# route runs once more before the round gives up on the incremental route
+utl::teeStringBegin
+set route_stopped [catch {
+  detailed_route \
+    -output_drc $::env(BUILD)/5_3_eco_round${round}_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+} route_message]
+set route_log [utl::teeStringEnd]
 if { $route_stopped } {
+  if { $full_route } {
+    error "eco: round $round: the router stopped routing every net: $route_message"
+  }
   puts "eco: round $round: the router stopped: $route_message"
-  set reopened 0
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    if { $inst == "NULL" } {
-      error "eco: round $round: no cell for the pin $pin that the router named"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr reopened
-      }
-    }
-  }
-  puts "eco: round $round: $reopened nets on pins without access point routed again"
-  lassign [route_round $round] route_stopped route_message route_log
-  if { $route_stopped } {
-    puts "eco: round $round: the router stopped again: $route_message"
-  }
+  append route_log $route_message
 }
 global_connect
 
