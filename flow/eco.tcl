@@ -115,10 +115,10 @@ foreach inst [$block getInsts] {
 # stage's 10% in hand
 set eco_setup_margin 0
 # the repair times each net that it changes on the placement estimate and
-# every other net on extraction. A repaired path lost up to 5.7 ps from the
-# repair to the next extraction in run 30 (a scan-in pin at -0.7 ps with a
-# 5 ps margin), so the margin is 10 ps.
-set eco_hold_margin 10
+# every other net on extraction. Hold fell from the 10 ps margin to -2.3 and
+# -1.8 ps at FF when run 35's repairs were followed by a route of every net,
+# which moves every wire, so the margin is 20 ps.
+set eco_hold_margin 20
 set eco_slew_margin 10
 global_route -start_incremental
 
