@@ -124,6 +124,14 @@ decided something is named in the last column.
    33    1eb34d3    detailed route +13.4     0          -6.0     0          0     9,651      ``20-port-registers-and-release-1.3.rst``
    33    1eb34d3    ECO round      +12.3     0          +2.8     0          0     9,668      ``20-port-registers-and-release-1.3.rst``
    v1.3  1eb34d3    sign-off       +12.3     0          +2.8     0          0     9,668      ``20-port-registers-and-release-1.3.rst``
+   34    90083ac    clock tree     +77.8     0          +8.9     --         --    9,606      ``21-configuration-copy-and-stage-margins.rst``
+   34    90083ac    global route   +33.5     0          -0.0     0          --    9,629      ``21-configuration-copy-and-stage-margins.rst``
+   34    90083ac    detailed route +28.0     0          -8.1     0          0     9,629      ``21-configuration-copy-and-stage-margins.rst``
+   34a   90083ac+   global route   +53.4     0          +6.4     0          --    9,633      ``21-configuration-copy-and-stage-margins.rst``
+   34a   90083ac+   detailed route +40.5     0          -0.3     0          0     9,633      ``21-configuration-copy-and-stage-margins.rst``
+   35    a108977    clock tree     +114.9    0          +8.9     --         --    9,614      ``21-configuration-copy-and-stage-margins.rst``
+   35    a108977    global route   +65.3     0          +7.0     0          --    9,635      ``21-configuration-copy-and-stage-margins.rst``
+   35    a108977    detailed route +65.0     0          -2.5     0          0     9,635      ``21-configuration-copy-and-stage-margins.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -225,6 +233,12 @@ stage's estimate; the sign-off command gives the power of a sign-off row.
    33    detailed route 343.7 ps     862          --
    33    ECO round      343.7 ps     1,024        --
    v1.3  sign-off       343.7 ps     1,024        8.35 mW
+   34    clock tree     365.7 ps     711          --
+   34    global route   342.2 ps     812          --
+   34    detailed route 347.5 ps     812          --
+   35    clock tree     365.7 ps     711          --
+   35    global route   341.2 ps     811          --
+   35    detailed route 346.6 ps     811          --
    ===== ============== ============ ============ ============
 
 Correlation and margins
@@ -234,7 +248,8 @@ Each full run's routed database against the requirements' figures: the share of 
 worst ``clk`` endpoints whose estimated slack falls within 25 ps of the extracted one (95%
 needed), the largest wire capacitance difference of any layer (5% allowed), and the setup
 slack that each stage's next stage loses at 95% of those endpoints against the stage's
-margin. Run 13 had no layer fit.
+margin, or from run 34 on the largest loss over all of them, which the margin must cover.
+Run 13 had no layer fit.
 
 .. table::
 
@@ -256,6 +271,9 @@ margin. Run 13 had no layer fit.
    30    91.1%        +10.1% (M7) 95.2 against 120   54.5 against 75    20.2 against 40
    31    90.3%        +4.5% (M7)  96.3 against 120   56.6 against 75    23.1 against 40
    v1.3  90.3%        +4.5% (M7)  96.3 against 120   56.6 against 75    23.1 against 40
+   34    --           --          117.9 against 120  105.2 against 75   62.9 against 40
+   34a   --           --          --                 --                 71.0 against 70
+   35    --           --          117.9 against 120  112.0 against 115  76.8 against 70
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -286,3 +304,11 @@ is the release run of 1.3, ``make signoff`` from a clean checkout of 1eb34d3 (fl
 ea5ad65) with an empty build folder. The sign-off command refused ``--record`` and
 ``--release`` in one run, and was then run on run 33's database with each. Its ``v1.3`` row is
 the run with ``--record``. Every stage of run 33 gave run 31's figures.
+
+Run 34 is ``make signoff`` from a clean checkout of 90083ac with an empty build folder. Its ECO
+stage stopped after three rounds, went on at 317a39c in the same folder, and was stopped in its
+second round. Trial 34a ran the global and detailed routes of 90083ac with a 70 ps global route
+margin from run 34's tree at 4 threads. Run 35 is ``make signoff`` of a108977 in a folder that
+held run 34's stages to placement, which a108977 does not change; its tree, global route and
+detailed route are a108977's, and its ECO stage ran at bddbfaa and again at 093561a
+(``21-configuration-copy-and-stage-margins.rst``).
