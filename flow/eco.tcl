@@ -75,15 +75,20 @@ foreach {check count} [list \
     lappend misses "$count $check"
   }
 }
-# a round whose incremental route failed leaves a note, and the next round
-# routes every net again
-set full_route 0
+# a round whose incremental route failed leaves a note. The next round routes
+# again the nets of the cells whose pins had no access point, and after a
+# second failure every net.
+set route_mode incremental
 set route_note [file rootname $input].failed
 if { [file exists $route_note] } {
   set note [open $route_note]
   lappend misses "incremental route of the round before: [string trim [read $note]]"
   close $note
-  set full_route 1
+  set route_mode full
+  set pin_list [file rootname $input].pins
+  if { [file exists $pin_list] && ![file exists [file rootname $input].reopened] } {
+    set route_mode reopen
+  }
 }
 puts "eco: round $round: input has [join $figures {, }]"
 
@@ -115,18 +120,18 @@ foreach inst [$block getInsts] {
 # stage's 10% in hand
 set eco_setup_margin 0
 # the repair times each net that it changes on the placement estimate and
-# every other net on extraction. Hold fell from the 10 ps margin to -2.3 and
-# -1.8 ps at FF when run 35's repairs were followed by a route of every net,
-# which moves every wire, so the margin is 20 ps.
-set eco_hold_margin 20
+# every other net on extraction. A repaired path lost up to 5.7 ps from the
+# repair to the next extraction in run 30 (a scan-in pin at -0.7 ps with a
+# 5 ps margin), so the margin is 10 ps.
+set eco_hold_margin 10
 set eco_slew_margin 10
 global_route -start_incremental
 
-# a round after a stopped incremental route only routes every net again
+# a round after a stopped route repairs nothing
 # the input's extraction then holds unrouted nets or markers, and a repair on
 # it left hold at -2.1 ps after the full route in run 35, so the repair waits
 # for the next round's extraction of whole wires
-if { $full_route } {
+if { $route_mode != "incremental" } {
   puts "eco: round $round: no repair on the extraction of a stopped route"
 } else {
   repair_design -slew_margin $eco_slew_margin
@@ -219,6 +224,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# cells whose pins had no access point
+# a kept wire on an untouched pin beside a new cell can leave the pin without
+# an access point (DRT-1231 on scan inputs in every incremental route of runs
+# 34 and 35), so those cells and their neighbours lose their signal wires
+set reopened {}
+if { $route_mode == "reopen" } {
+  set stream [open $pin_list]
+  foreach pin [split [string trim [read $stream]] \n] {
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst == "NULL" } {
+      error "eco: round $round: no cell for the pin $pin of $pin_list"
+    }
+    lappend reopened $inst
+  }
+  close $stream
+}
+
 # neighbours of changed cells
 # a cell placed beside an untouched one can take the access points of its
 # pins (DRT-1231 on a scan enable pin in run 13's trial), so the signal nets of
@@ -227,7 +249,7 @@ foreach inst [$block getInsts] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [ord::microns_to_dbu 1.0]
 set boxes_by_row [dict create]
-foreach inst $changed {
+foreach inst [concat $changed $reopened] {
   set box [$inst getBBox]
   set xlo [expr { [$box xMin] - $halo }]
   set xhi [expr { [$box xMax] + $halo }]
@@ -278,7 +300,7 @@ foreach inst $neighbours {
     }
   }
 }
-if { $full_route } {
+if { $route_mode == "full" } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
       dict set nets [$net getName] $net
@@ -293,7 +315,7 @@ dict for {name net} $nets {
   }
   incr rerouted
 }
-puts "eco: round $round: $added cells added, $resized resized, [llength $changed] changed, [llength $neighbours] beside them, $rerouted nets routed again"
+puts "eco: round $round: $added cells added, $resized resized, [llength $changed] changed, [llength $reopened] without pin access, [llength $neighbours] beside them, $rerouted nets routed again"
 
 set route_start [clock seconds]
 utl::teeStringBegin
@@ -305,7 +327,7 @@ set route_stopped [catch {
 } route_message]
 set route_log [utl::teeStringEnd]
 if { $route_stopped } {
-  if { $full_route } {
+  if { $route_mode == "full" } {
     error "eco: round $round: the router stopped routing every net: $route_message"
   }
   puts "eco: round $round: the router stopped: $route_message"
@@ -329,10 +351,19 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: round $round: $violations router markers, $no_access access errors, $unrouted unrouted nets, route time [expr { [clock seconds] - $route_start }] s"
-if { !$full_route && $violations + $no_access + $unrouted > 0 } {
+if { $route_mode != "full" && $violations + $no_access + $unrouted > 0 } {
   set note [open $::env(BUILD)/5_3_eco_round${round}.failed w]
   puts $note "$violations router markers, $no_access access errors, $unrouted unrouted nets"
   close $note
+  set pins [lsort -unique [regexp -all -inline {[^ ]+(?= does not have access point)} $route_log]]
+  if { $pins != {} } {
+    set stream [open $::env(BUILD)/5_3_eco_round${round}.pins w]
+    puts $stream [join $pins \n]
+    close $stream
+  }
+  if { $route_mode == "reopen" } {
+    close [open $::env(BUILD)/5_3_eco_round${round}.reopened w]
+  }
 }
 
 # the next round checks this result on its extraction
