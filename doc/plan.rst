@@ -1021,7 +1021,7 @@ The repair takes slew first, with 10% in hand as at global route, because the de
 can take a long net past the limit that the estimate kept it within (a 104 um scan hop at
 331.9 ps against 320 ps on run 17's extraction). It then repairs setup by sizing, threshold
 swaps and pin swaps (buffering for setup needs a tree of global routes for each net, which
-the routed database no longer matches), and hold to 20 ps (Clock tree gives the cells), hold
+the routed database no longer matches), and hold to 10 ps (Clock tree gives the cells), hold
 in shift on ``rst_n`` included. The margin keeps the route's change to the repaired paths in
 hand, so that one round is normally enough.
 
@@ -1041,8 +1041,9 @@ under 5 ps, which fits a net left on the estimate by a buffer that the repair tr
 out again. With 10 ps the next extraction read +7.6 ps in run 30 and +2.8 ps in runs 31 and 33.
 The worst hold slack fell from the margin to the next extraction by 5.7 ps in run 30 at 5 ps,
 by 2.4 ps in run 30 at 10 ps and by 7.2 ps in runs 31 and 33, all after incremental routes.
-After a route of every net, which moves every wire, it fell by 12.3 and 11.8 ps in run 35, so
-the margin is 20 ps.
+After a route of every net, which moves every wire, it fell by 12.3 and 11.8 ps in run 35. A
+20 ps margin would have added 8,552 cells in run 35's first round, so the margin stays at 10 ps
+and the flow avoids routing every net (below).
 
 Every cell that the repair left alone is locked while the new and resized cells are legalised.
 
@@ -1058,9 +1059,11 @@ The second round's check passed with setup +22.3 ps and hold +4.7 ps. In the rel
 markers in 23 minutes, and the second round's check passed with +28.1 ps and +5.0 ps. An
 incremental route
 that ends with a router marker, an unrouted net or a pin without an access point (DRT-1231,
-which stops the router after its first pass) leaves a note, and the next round routes every
-net again from its guides without a repair, since the extraction of a stopped route holds
-unrouted nets or markers. The round after it checks and repairs on whole wires. On trial 20b the incremental route of the second round stopped
+which stops the router after its first pass) leaves a note with the pins that had no access
+point. The next round repairs nothing, since the extraction of a stopped route holds unrouted
+nets or markers. It takes the signal wires off the cells of those pins and of every cell within
+1 um and one row of them, and routes incrementally again. Only when that route stops too does
+the round after it route every net from its guides. On trial 20b the incremental route of the second round stopped
 with DRT-1231 (2 access errors, 72 unrouted nets). The third round then routed all 70,350
 nets again with 0 markers in 95 minutes at 4 threads, and the fourth round's check passed
 with setup +36.7 ps and hold +3.9 ps. The earlier round

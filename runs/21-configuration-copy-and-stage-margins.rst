@@ -148,5 +148,8 @@ Hold in the last column is the worst at FF in ps. bddbfaa's fifth round stopped 
    Error: eco.tcl, 103 eco: still missing after 4 rounds: hold -1.8 ps at fast
 
 A repair to 10 ps followed by a route of every net gave -2.3 and -1.8 ps, a fall of 12.3 and
-11.8 ps, where incremental routes had lost at most 7.2 ps (runs 31 and 33). 093561a repairs hold
-to 20 ps.
+11.8 ps, where incremental routes had lost at most 7.2 ps (runs 31 and 33). 093561a repaired
+hold to 20 ps instead, and its first round added 8,552 cells (151 at 10 ps), past the 3,500
+hold buffer target, so it was stopped in that round's route. c6e5e81 keeps 10 ps and, after a
+stopped incremental route, routes the named cells and their neighbours again in the next round
+before it falls back to routing every net.
