@@ -152,4 +152,35 @@ A repair to 10 ps followed by a route of every net gave -2.3 and -1.8 ps, a fall
 hold to 20 ps instead, and its first round added 8,552 cells (151 at 10 ps), past the 3,500
 hold buffer target, so it was stopped in that round's route. c6e5e81 keeps 10 ps and, after a
 stopped incremental route, routes the named cells and their neighbours again in the next round
-before it falls back to routing every net.
+before it falls back to routing every net. That round routed clean, and the stage then stopped
+on a hold path that the repair leaves:
+
+.. table::
+
+   ========== ====== ================================================================== ===========
+   eco.tcl    round  result                                                             next input
+   ========== ====== ================================================================== ===========
+   c6e5e81    1      repair to 10 ps (151 cells), incremental route stopped              --
+   c6e5e81    2      no repair, 1 cell without pin access and 9 beside it, 26 nets and  hold -2.3
+                     the 2,138 unrouted ones routed, 0 markers, 863 s
+   c6e5e81    3      4 hold buffers, 102 nets routed, 0 markers, 645 s                  hold -2.3
+   c6e5e81    4      nothing inserted, nothing routed                                   hold -2.3
+   ========== ====== ================================================================== ===========
+
+The path is a scan shift path from tap 3 to tap 2, which the flow's constraints time in the
+functional mode since they leave ``scan_en`` free::
+
+   Startpoint: g_window_forward[6].u_window_bank/read_data[29]$_DFF_P_
+   Endpoint: u_source_sequencer/tile_row[3]$_DFF_P_
+   191.4 ^ g_window_forward[6].u_window_bank/read_data[29]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   237.6 v u_source_sequencer/tile_row[3]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   238.3 ^ u_source_sequencer/tile_row[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -2.3   slack (VIOLATED)
+
+Its capture clock comes 46.9 ps after its launch clock. In rounds 3 and 4 ``repair_timing
+-hold`` found the endpoint (``RSZ-0046 Found 1 endpoints with hold violations``) and the second
+call, with ``BUFx2`` alone, then found none, so the first call's trial buffer left the net on
+the placement estimate, which is optimistic for hold on these paths (*Vector retimer*, ECO
+round). The fifth round stopped the stage at -2.3 ps. A delay buffer placed on the endpoint pin
+by ``insert_buffer -load_pins`` is the next step for an endpoint that the repair leaves. Run 35
+therefore has no ECO database, views or sign-off run.
