@@ -134,6 +134,12 @@ global_route -start_incremental
 if { $route_mode != "incremental" } {
   puts "eco: round $round: no repair on the extraction of a stopped route"
 } else {
+  # hold endpoints on the extraction, before the repair
+  set hold_endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_endpoints [get_full_name [$path pin]]
+  }
+
   repair_design -slew_margin $eco_slew_margin
 
   # loads still over the slew limit
@@ -183,6 +189,31 @@ if { $route_mode != "incremental" } {
   # sizing, threshold swaps and pin swaps alone
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
   repair_hold $eco_hold_margin $eco_setup_margin
+
+  # hold endpoints that the repair leaves
+  # repair_timing -hold can find an endpoint and insert nothing once its trial
+  # buffer has left the net on the placement estimate (a scan input at -2.3 ps
+  # in two rounds of run 35), so an endpoint whose net still has its old driver
+  # takes a hold buffer on its pin
+  set pinned 0
+  foreach name $hold_endpoints {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set old_driver 1
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] && ![dict exists $cells_before [[$other getInst] getName]] } {
+        set old_driver 0
+      }
+    }
+    if { $old_driver } {
+      incr pinned
+      set box [[$iterm getInst] getBBox]
+      insert_buffer -buffer_cell [lindex $tech_hold_buffers 0] -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name eco_round${round}_hold_$pinned -net_name eco_round${round}_hold_${pinned}_net
+    }
+  }
+  puts "eco: round $round: [llength $hold_endpoints] hold endpoints before the repair, $pinned left with their old driver took a hold buffer"
 }
 
 # legal placement
