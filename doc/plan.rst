@@ -1063,7 +1063,13 @@ which stops the router after its first pass) leaves a note with the pins that ha
 point. The next round repairs nothing, since the extraction of a stopped route holds unrouted
 nets or markers. It takes the signal wires off the cells of those pins and of every cell within
 1 um and one row of them, and routes incrementally again. Only when that route stops too does
-the round after it route every net from its guides. On trial 20b the incremental route of the second round stopped
+the round after it route every net from its guides.
+
+``repair_timing -hold`` can find an endpoint and insert nothing, once a buffer that it tried
+and took out has left the net on the placement estimate (``u_source_sequencer/tile_row[3]/SI``
+stayed at -2.3 ps at FF through two rounds of run 35). A round therefore lists the hold misses
+at FF before its repair, and each one whose net still has its old driver afterwards gets an
+``HB1xp67`` on its pin. On trial 20b the incremental route of the second round stopped
 with DRT-1231 (2 access errors, 72 unrouted nets). The third round then routed all 70,350
 nets again with 0 markers in 95 minutes at 4 threads, and the fourth round's check passed
 with setup +36.7 ps and hold +3.9 ps. The earlier round

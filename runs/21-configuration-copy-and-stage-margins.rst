@@ -181,6 +181,21 @@ Its capture clock comes 46.9 ps after its launch clock. In rounds 3 and 4 ``repa
 -hold`` found the endpoint (``RSZ-0046 Found 1 endpoints with hold violations``) and the second
 call, with ``BUFx2`` alone, then found none, so the first call's trial buffer left the net on
 the placement estimate, which is optimistic for hold on these paths (*Vector retimer*, ECO
-round). The fifth round stopped the stage at -2.3 ps. A delay buffer placed on the endpoint pin
-by ``insert_buffer -load_pins`` is the next step for an endpoint that the repair leaves. Run 35
-therefore has no ECO database, views or sign-off run.
+round). The fifth round stopped the stage at -2.3 ps.
+
+50a5741 lists the hold misses at FF on the extraction before the repair, and gives each one
+whose net still has its old driver after the repair an ``HB1xp67`` on its pin by
+``insert_buffer -load_pins``. Run to its end in the same folder, the ECO stage converged::
+
+   eco: round 1: 5 hold endpoints before the repair, 5 left with their old driver took a hold buffer
+   eco: round 1: 156 cells added, 0 resized, 156 changed, 0 without pin access, 1075 beside them, 2182 nets routed again
+   eco: round 1: the router stopped: DRT-1231
+   eco: round 2: 0 cells added, 0 resized, 0 changed, 1 without pin access, 9 beside them, 26 nets routed again
+   eco: round 3: leakage recovery: 11581 cells swapped to LVT, SLVT 11912 (19.19%) before, 331 (0.53%) after
+   eco: round 3: leakage recovery: setup 64.7 ps before, 11.9 ps after (slow), hold 9.2 ps before, 9.2 ps after (fast)
+   eco: setup wns 11.9 ps, tns 0.0 ps (slow), hold wns 9.2 ps (fast), cells 62072, cell area 9651.2 um2, run time 189 s
+   eco: 960 hold buffers, mean clk arrival 346.7 ps (slow)
+
+The make of that stage started from a working tree that held 50a5741's ``flow/eco.tcl`` before
+it was committed, so files that the run generates name bf66863 with a ``-dirty`` mark; every
+flow file of the run is 50a5741's.

@@ -133,6 +133,7 @@ decided something is named in the last column.
    35    a108977    global route   +65.3     0          +7.0     0          --    9,635      ``21-configuration-copy-and-stage-margins.rst``
    35    a108977    detailed route +65.0     0          -2.5     0          0     9,635      ``21-configuration-copy-and-stage-margins.rst``
    35    c6e5e81    ECO round      +61.2     0          -2.3     0          0     9,652      ``21-configuration-copy-and-stage-margins.rst``
+   35    50a5741    ECO round      +11.9     0          +9.2     0          0     9,651      ``21-configuration-copy-and-stage-margins.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -311,8 +312,7 @@ stage stopped after three rounds, went on at 317a39c in the same folder, and was
 second round. Trial 34a ran the global and detailed routes of 90083ac with a 70 ps global route
 margin from run 34's tree at 4 threads. Run 35 is ``make signoff`` of a108977 in a folder that
 held run 34's stages to placement, which a108977 does not change; its tree, global route and
-detailed route are a108977's. Its ECO stage ran at 317a39c, bddbfaa, 093561a and c6e5e81 and
-gave no database: the first and third attempts were stopped, and the second and fourth stopped
-on a hold miss at FF, so run 35 has no sign-off row
-(``21-configuration-copy-and-stage-margins.rst``). Its ECO row is the fourth round's input at
-c6e5e81.
+detailed route are a108977's. Its ECO stage ran at 317a39c, bddbfaa, 093561a and c6e5e81
+without a result: the first and third attempts were stopped, and the second and fourth stopped
+on a hold miss at FF. The c6e5e81 row is the fourth round's input. At 50a5741 the stage gave
+its database (``21-configuration-copy-and-stage-margins.rst``).
