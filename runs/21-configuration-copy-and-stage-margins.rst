@@ -199,3 +199,42 @@ whose net still has its old driver after the repair an ``HB1xp67`` on its pin by
 The make of that stage started from a working tree that held 50a5741's ``flow/eco.tcl`` before
 it was committed, so files that the run generates name bf66863 with a ``-dirty`` mark; every
 flow file of the run is 50a5741's.
+
+Sign-off
+--------
+
+On run 35's final database the sign-off command ran once with ``--only
+slack,clocks,power,ir,electrical,parasitics`` at 8 jobs, beside the full run with
+``--record``, which had not ended when this record was written::
+
+   PASS  electrical   13 of 13 items passed, 136 s
+   PASS  parasitics   3 of 3 items passed, 136 s
+   PASS  slack        36 of 36 items passed, 137 s
+   PASS  power        4 of 4 items passed, 247 s
+   PASS  ir           2 of 2 items passed, 427 s
+   PASS  clocks       16 of 16 items passed, 448 s
+
+.. table::
+
+   ============================== ===================== =====================
+   figure                         v1.3 (run 33)         run 35
+   ============================== ===================== =====================
+   setup, func SS                 +12.3 ps              +11.9 ps
+   hold, FF                       +2.8 ps               +9.2 ps
+   port skew clk SS / TT / FF     24.5 / 17.3 / 19.7 ps 30.1 / 26.9 / 25.2 ps
+   clock pin slew, TT             55.7 ps               55.0 ps
+   mean clk arrival, SS           343.7 ps              346.7 ps
+   hold buffers                   1,024                 960
+   power / clock network          84.7 / 8.35 mW        84.4 / 8.25 mW
+   static IR drop                 2.51%                 1.92% (13.4 mV, VSS)
+   SLVT share                     1.3%                  0.53%
+   ============================== ===================== =====================
+
+The port skew step's early branch delayed a clock gate whose loads are all early port
+registers (``clock_gate_copy_194``, with two single registers) for the first time, in the tree
+that runs 34 and 35 share, and the command's port skew passes on it. ``make scan-shift-final``,
+``make check-cells`` and ``make clock-slew`` pass. ``make correlation`` reads 93.8% within 25 ps
+and fails on M6 (+5.1%) and M7 (+24.0%), and ``make margins`` fails at the global route as above.
+The checks of the full run that read the netlist or the layout (equivalence, gate-level
+simulation, crossings, DRC, LVS and the rest) had not been read on run 35. The bench, mutants
+and coverage pass on the sources in CI.
