@@ -102,7 +102,7 @@ hold buffers to paths with 75 and 40 ps of setup left, as before.
    tree           +114.9       +8.9       711          365.7 ps
    global route   +65.3        +7.0       811          341.2 ps
    detailed route +65.0        -2.5       811          346.6 ps
-   ECO round      XX           XX         XX           XX
+   ECO round      +11.9        +9.2       960          346.7 ps
    ============== ============ ========== ============ ==================
 
 The global route began at +14.4 ps, without a violation (run 34: -23.8 ps), and the raised

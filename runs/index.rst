@@ -275,7 +275,7 @@ Run 13 had no layer fit.
    v1.3  90.3%        +4.5% (M7)  96.3 against 120   56.6 against 75    23.1 against 40
    34    --           --          117.9 against 120  105.2 against 75   62.9 against 40
    34a   --           --          --                 --                 71.0 against 70
-   35    --           --          117.9 against 120  112.0 against 115  76.8 against 70
+   35    93.8%        +24.0% (M7) 117.9 against 120  112.0 against 115  76.8 against 70
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -315,4 +315,5 @@ held run 34's stages to placement, which a108977 does not change; its tree, glob
 detailed route are a108977's. Its ECO stage ran at 317a39c, bddbfaa, 093561a and c6e5e81
 without a result: the first and third attempts were stopped, and the second and fourth stopped
 on a hold miss at FF. The c6e5e81 row is the fourth round's input. At 50a5741 the stage gave
-its database (``21-configuration-copy-and-stage-margins.rst``).
+its database (``21-configuration-copy-and-stage-margins.rst``). Its correlation row is ``make correlation`` on
+that database, on which M6 also misses, at +5.1%.
