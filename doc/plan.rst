@@ -831,10 +831,18 @@ Before detailed routing the stages estimate wires with a resistance and a capaci
 each layer that are fitted to the extraction of this block, with separate values for each
 class of net. ``make rc-fit`` writes them to ``flow/layer_rc.tcl`` from a routed database.
 Each routed signal and clock net is extracted as sign-off extracts it, with the kit's rules
-and via resistances, and the nets are routed again by the global router as the groute stage
-routes them. The values are taken against the global route, not the detailed route, because
-the estimate multiplies them by the global route's lengths. The detours and layer changes of
-detailed routing are thus carried in the values. The stages from placement to the ECO round
+and via resistances, and its length on each layer is read from the global route that the
+database keeps, which the detailed router followed. The values are taken against the global
+route, not the detailed route, because the estimate multiplies them by the global route's
+lengths. The detours of detailed routing are thus carried in the values.
+
+A second global route of the routed netlist is not used for the lengths. Long nets that run
+in the direction of M5 and M7 lie in near ties between the two layers, and a second route
+settles many of them the other way. On run 35 it put 2,029 um on M7, against 1,745 um in the
+kept route and 1,828 um in the detailed route. Values fitted on such lengths carried the fit
+database's ratio, so M7 read from -8.9% to +24.0% on four routed databases of the same RTL
+(runs 34 and 35, trial 34a). The detailed route's M7 length is 1.02 to 1.05 times the kept
+route's on those databases, and 0.90 to 1.22 times a second route's. The stages from placement to the ECO round
 read ``flow/layer_rc.tcl`` in place of the kit's values, except on M8, M9 and the vias, which
 keep the kit's.
 
@@ -873,9 +881,9 @@ averages out. The factor is needed because the estimate's pi models shield more 
 capacitance than extraction's do, so a driver sees less load, and a fit on resistance alone
 leaves the stages fast.
 
-The values in use were fitted by ``make rc-fit`` to the ECO database of trial 29r (c6d9f01
-from run 28's tree, ``runs/19-wire-estimate-by-class.rst``), so that the release run judges
-them on a database that the fit did not see. They are given per micron of wire.
+The values in use were fitted by ``make rc-fit`` to the final database of run 35 (684662a's
+flow, ``runs/22-kept-global-route-and-release-1.4.rst``), so that the release run judges them
+on a database that the fit did not see. They are given per micron of wire.
 
 .. table::
 
@@ -884,19 +892,19 @@ them on a database that the fit did not see. They are given per micron of wire.
               in use       on delays    on extracted
                                         resistance
    ========== ============ ============ ============ ============ ===================================
-   M2         70.6         52.2         55.0         0.101        pin vias lumped with the pin's wire
-   M3         54.5         40.4         32.7         0.160
-   M4         33.1         24.5         19.0         0.194
-   M5         34.3         25.4         21.0         0.172
-   M6         21.9         16.2         17.0         0.153
-   M7         21.9         16.2         17.0         0.193        0.3% of the wire, resistance of M6
-   clock M2   28.4                                   0.107        default rule, leaf nets
-   clock M3   38.4                                   0.169        default rule, leaf nets
-   clock M4   18.1                                   0.163        default rule; trunk 0.126
-   clock M5   16.6                                   0.129        default rule; trunk 0.104
+   M2         70.8         52.9         62.7         0.106        pin vias lumped with the pin's wire
+   M3         52.0         38.8         33.8         0.155
+   M4         26.9         20.1         19.2         0.189
+   M5         33.8         25.3         19.1         0.171
+   M6         25.3         18.9         14.2         0.150
+   M7         25.3         18.9         14.2         0.181        0.3% of the wire, resistance of M6
+   clock M2   21.6                                   0.113        default rule, leaf nets
+   clock M3   44.5                                   0.161        default rule, leaf nets
+   clock M4   19.8                                   0.157        default rule; trunk 0.129
+   clock M5   17.8                                   0.133        default rule; trunk 0.116
    ========== ============ ============ ============ ============ ===================================
 
-Resistance is in ohm and capacitance in fF a micron. The data resistance in use is the fit on delays times 1.351. The fit on extracted resistance,
+Resistance is in ohm and capacitance in fF a micron. The data resistance in use is the fit on delays times 1.338. The fit on extracted resistance,
 the objective of earlier releases, takes each net's extracted resistance less the kit's vias,
 weighted by its capacitance. It matches resistance but not delay, because the estimate puts
 each net's capacitance at the global route's cell centres and its pins' stubs rather than
@@ -912,14 +920,15 @@ estimate than in extraction, and longer nets carry less, most in the lookup cros
 trial 29r's database and left the slack agreement where it was (877 against 882 of 1,000,
 ``runs/19-wire-estimate-by-class.rst``), so the units share the data values.
 
-``make correlation`` runs the global router again on the routed netlist, estimates the wires
-from it with the fitted values, and compares the result with extraction. Both it and
-``make rc-fit`` remove the detailed wires in their own session first, after extraction, and
-read the clocks before the global route. The global router skips every net that has a detailed
-route. Before the detailed wires were removed, the estimate read the guides kept in the database
-instead, whose pin cells no longer matched the routed pins (``EST-0026`` on some 500 pins of
-run 14 before the message limit). Without the clocks, the clock nets were routed as signal nets.
-Extraction gives one wire capacitance for each net. It is shared out among the layers in
+``make correlation`` compares the estimate with extraction. The capacitance on each layer is
+the kept global route's length times the fitted value. The estimated slack comes from the
+timer on a new global route of the routed netlist, because the kept route leaves some pins
+outside its guides (``EST-0026`` on some 500 pins of run 14 before the message limit, on
+3,966 nets of run 35's detailed route), and the timer then gives those pins no wire. The
+delay passes of ``make rc-fit`` use the same new route. Both remove the detailed wires in their
+own session first, after extraction, since the global router skips every net that has a
+detailed route, and read the clocks before the global route, without which the clock nets are
+routed as signal nets. Extraction gives one wire capacitance for each net. It is shared out among the layers in
 proportion to the net's routed length on each, weighted by a fit of the extraction alone, so
 that the reference does not depend on the values under test. M1 is reported but not judged,
 because the global router does not use it and the detailed router uses it only for pin access.

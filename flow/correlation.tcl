@@ -13,16 +13,22 @@ set ::clock_tree_built 1
 set_routing_layers -signal [join $tech_route_layers -] -clock [join $tech_clock_route_layers -]
 source $layer_rc
 
+# layer lengths of the global route
+# the detailed route follows the global route that the database keeps, so the
+# capacitance by layer is judged on that route's lengths (flow/rc_fit.tcl)
+if { ![grt::have_routes] } {
+  error "correlation: $routed_db keeps no global route"
+}
+
 # wires taken off
-# the global router skips every net that has a detailed route, and the
-# estimate then reads the guides that the database keeps, whose pins no longer
-# match the pin access of the routed cells (EST-0026 on run 14). The session
-# removes the wires, which extraction has already read, so that every net is
-# routed again as the groute stage routes it.
+# the timer's estimate on the kept route misses pins that lie outside its
+# guides (EST-0026 on run 14), so the session removes the wires, which
+# extraction has already read, and every net is routed again as the groute
+# stage routes it for the estimated slack
 set routed_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-    dict set routed_nets [$net getName] 1
+    dict set routed_nets [$net getName] [grt::route_layer_lengths $net]
   }
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -94,7 +100,7 @@ foreach net [get_nets *] {
     continue
   }
   set name [get_full_name $net]
-  set lengths [grt::route_layer_lengths $db_net]
+  set lengths [dict get $routed_nets [$db_net getName]]
   set row [list $name [format %.4f [dict get $estimated $name]] [format %.4f [dict get $extracted $name]]]
   foreach layer $layers {
     lappend row [format %.3f [ord::dbu_to_microns [lindex $lengths [$layer getNumber]]]]

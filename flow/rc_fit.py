@@ -121,9 +121,9 @@ def capacitance_by_class(layers, nets, least_share):
     if "data" not in classes:
         sys.exit("rc fit: no routed data net")
     # a layer without global route in a class takes the data value, and a data
-    # layer without one the value of the nearest layer that has one
+    # layer without a value the value of the nearest layer that has one
     data = classes["data"]
-    share = numpy.array([routed_global[:, index].sum() for index in range(len(layers))])
+    share = numpy.array([routed_global[:, index].sum() if name in data else 0.0 for index, name in enumerate(layers)])
     for group, members in layer_groups(layers, share / share.sum(), 1e-9).items():
         for name in members:
             data.setdefault(name, data[group])

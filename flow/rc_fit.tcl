@@ -148,10 +148,24 @@ if { [dict size $extracted_stages] == 0 } {
   error "rc fit: no stage delay found on the extraction"
 }
 
+# layer lengths of the global route
+# the detailed route follows the global route that the database keeps. A
+# second global route of the routed netlist settles near ties between M5 and
+# M7 its own way, and put 16% more wire on M7 than the kept route in run 35,
+# so the lengths are taken from the kept route
+if { ![grt::have_routes] } {
+  error "rc fit: $routed_db keeps no global route"
+}
+set global_lengths {}
+dict for {name row} $rows {
+  dict set global_lengths $name [grt::route_layer_lengths [$block findNet $name]]
+}
+
 # wires taken off
-# the global router skips every net that has a detailed route, so the wires,
-# which extraction has read, are removed in this session and every net is
-# routed again as the groute stage routes it
+# the delay passes below need a route to every pin, and the kept route leaves
+# some pins outside its guides. The global router skips every net that
+# has a detailed route, so the wires, which extraction has read, are removed in
+# this session and every net is routed again as the groute stage routes it
 foreach db_net [$block getNets] {
   if { ![$db_net isSpecial] && [$db_net getWire] != "NULL" } {
     odb::dbWire_destroy [$db_net getWire]
@@ -175,8 +189,7 @@ foreach route {routed global} {
 }
 puts $stream [join $header " "]
 dict for {name row} $rows {
-  set db_net [$block findNet $name]
-  puts $stream [join [concat $row [layer_columns [grt::route_layer_lengths $db_net] $layers $cuts]] " "]
+  puts $stream [join [concat $row [layer_columns [dict get $global_lengths $name] $layers $cuts]] " "]
 }
 close $stream
 puts "rc fit: [dict size $rows] routed nets to $output_dir/routed_nets.txt"
