@@ -840,9 +840,11 @@ A second global route of the routed netlist is not used for the lengths. Long ne
 in the direction of M5 and M7 lie in near ties between the two layers, and a second route
 settles many of them the other way. On run 35 it put 2,029 um on M7, against 1,745 um in the
 kept route and 1,828 um in the detailed route. Values fitted on such lengths carried the fit
-database's ratio, so M7 read from -8.9% to +24.0% on four routed databases of the same RTL
+database's ratio, so M7 read from -8.9% to +24.0% on four routed databases of one placement
 (runs 34 and 35, trial 34a). The detailed route's M7 length is 1.02 to 1.05 times the kept
-route's on those databases, and 0.90 to 1.22 times a second route's. The stages from placement to the ECO round
+route's on those databases, and 0.90 to 1.22 times a second route's. What remains on M7 is
+its capacitance per micron, which follows the few dozen nets that a placement puts there and
+their neighbours: 0.181 fF a micron of kept route on run 35 and 0.162 on run 37. The stages from placement to the ECO round
 read ``flow/layer_rc.tcl`` in place of the kit's values, except on M8, M9 and the vias, which
 keep the kit's.
 
@@ -881,9 +883,10 @@ averages out. The factor is needed because the estimate's pi models shield more 
 capacitance than extraction's do, so a driver sees less load, and a fit on resistance alone
 leaves the stages fast.
 
-The values in use were fitted by ``make rc-fit`` to the final database of run 35 (684662a's
-flow, ``runs/22-kept-global-route-and-release-1.4.rst``), so that the release run judges them
-on a database that the fit did not see. They are given per micron of wire.
+The values in use were fitted by ``make rc-fit`` to the final databases of runs 35 and 37
+together (``RC_FIT_MORE``), whose placements differ, so that a layer with few nets does not
+carry one placement's mix (``runs/22-kept-global-route-and-release-1.4.rst``). The release run
+judges them on a database that the fit did not see. They are given per micron of wire.
 
 .. table::
 
@@ -892,19 +895,19 @@ on a database that the fit did not see. They are given per micron of wire.
               in use       on delays    on extracted
                                         resistance
    ========== ============ ============ ============ ============ ===================================
-   M2         70.8         52.9         62.7         0.106        pin vias lumped with the pin's wire
-   M3         52.0         38.8         33.8         0.155
-   M4         26.9         20.1         19.2         0.189
-   M5         33.8         25.3         19.1         0.171
-   M6         25.3         18.9         14.2         0.150
-   M7         25.3         18.9         14.2         0.181        0.3% of the wire, resistance of M6
-   clock M2   21.6                                   0.113        default rule, leaf nets
-   clock M3   44.5                                   0.161        default rule, leaf nets
-   clock M4   19.8                                   0.157        default rule; trunk 0.129
-   clock M5   17.8                                   0.133        default rule; trunk 0.116
+   M2         71.9         53.8         62.8         0.107        pin vias lumped with the pin's wire
+   M3         52.0         38.9         33.9         0.154
+   M4         28.2         21.1         19.3         0.190
+   M5         34.1         25.5         19.1         0.170
+   M6         23.1         17.3         14.0         0.150
+   M7         23.1         17.3         14.0         0.171        0.3% of the wire, resistance of M6
+   clock M2   24.9                                   0.114        default rule, leaf nets
+   clock M3   39.1                                   0.159        default rule, leaf nets
+   clock M4   18.8                                   0.158        default rule; trunk 0.129
+   clock M5   17.1                                   0.131        default rule; trunk 0.115
    ========== ============ ============ ============ ============ ===================================
 
-Resistance is in ohm and capacitance in fF a micron. The data resistance in use is the fit on delays times 1.338. The fit on extracted resistance,
+Resistance is in ohm and capacitance in fF a micron. The data resistance in use is the fit on delays times 1.337. The fit on extracted resistance,
 the objective of earlier releases, takes each net's extracted resistance less the kit's vias,
 weighted by its capacitance. It matches resistance but not delay, because the estimate puts
 each net's capacitance at the global route's cell centres and its pins' stubs rather than

@@ -17,9 +17,17 @@ $(CORRELATION)/routed_nets.txt: $(CORRELATION)/routed.sha
 	  | grep -v 'STA-1212' | tee $(CORRELATION)/rc_fit.log
 
 # layer values
+# RC_FIT_MORE names folders of earlier extractions to fit together with this
+# one, RC_FIT_MORE_DATABASES their databases and RC_FIT_MORE_RUNS their run
+# names, each quoted
+RC_FIT_MORE ?=
+RC_FIT_MORE_DATABASES ?=
+RC_FIT_MORE_RUNS ?=
 rc-fit: $(CORRELATION)/routed_nets.txt
-	python3 flow/rc_fit.py --nets $< --delays $(CORRELATION)/routed_delays.txt --stages $(CORRELATION)/routed_stages.txt \
-	  --database $(ROUTED_DB) --run "$(RUN_NAME)" \
+	python3 flow/rc_fit.py --nets $< $(addsuffix /routed_nets.txt,$(RC_FIT_MORE)) \
+	  --delays $(CORRELATION)/routed_delays.txt $(addsuffix /routed_delays.txt,$(RC_FIT_MORE)) \
+	  --stages $(CORRELATION)/routed_stages.txt $(addsuffix /routed_stages.txt,$(RC_FIT_MORE)) \
+	  --database $(ROUTED_DB) $(RC_FIT_MORE_DATABASES) --run "$(RUN_NAME)" $(RC_FIT_MORE_RUNS) \
 	  --setrc $(PLATFORM_DIR)/setRC.tcl \
 	  --route-layers $$(tclsh <<< 'source $(TECH_DIR)/technology.tcl ; puts [lrange $$tech_signal_layers 1 end]') \
 	  --output flow/layer_rc.tcl | tee $(CORRELATION)/rc_fit.txt

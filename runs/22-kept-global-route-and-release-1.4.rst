@@ -30,9 +30,9 @@ router's own pieces. The values of release 1.3 were fitted on trial 29r, whose d
 had 1.20 times the M7 length of its second route. On run 35 the ratio was 0.90, so M7 read
 +24.0%.
 
-The layer values were also computed on four routed databases of the same RTL with the lengths
-of each route (the values of release 1.3 on the second route as ``make correlation`` did, and
-the new values on the kept route):
+The layer values were also computed on four routed databases of the same RTL and of run 34's
+placement with the lengths of each route (the values of release 1.3 on the second route as
+``make correlation`` did, and the new values on the kept route):
 
 .. table::
 
@@ -57,3 +57,39 @@ resistance by -19% and the stage factor from 1.351 to 1.338. On run 35's final d
 give 93.7% of the 1,000 worst endpoints within 25 ps (93.8% before).
 
 The values change every estimate from placement on, so the release needs a new run.
+
+Runs 36 and 37
+--------------
+
+Run 36 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 684662a, the flow
+of run 35, with an empty build folder at 8 flow threads. Every stage gave run 35's figures
+(tree 711 hold buffers and 365.7 ps, detailed route +65.0 ps, ECO round +11.9 / +9.2 ps with
+960 hold buffers). Its sign-off step was stopped to give the cores to the next runs.
+
+Run 37 is the same from 96a0ad5, with the kept route and the values above, beside run 36.
+
+.. table::
+
+   ============== ============ ========== ============ ==================
+   stage          setup (ps)   hold (ps)  hold buffers mean arrival (SS)
+   ============== ============ ========== ============ ==================
+   tree           +94.4        +9.4       699          367.1 ps
+   global route   +68.2        +6.4       793          345.0 ps
+   detailed route +32.8        -0.5       793          346.8 ps
+   ECO round      +11.5        +8.6       897          346.8 ps
+   ============== ============ ========== ============ ==================
+
+On its final database the lengths agree on every layer (M7 1,791 um detailed against 1,742 um
+kept, 45 nets on M7 in both routes), and the capacitance agrees within 1.4% on M2 to M6, but M7
+reads +11.4% (M2 -0.8%, M3 +1.2%, M4 -1.3%, M5 +1.4%, M6 +0.8%).
+
+M7's extracted capacitance per micron of kept route is 0.162 fF on run 37 against 0.177 to
+0.181 fF on the four databases of run 34's placement. Run 37 puts other nets on M7. Of the 18
+nets that run mostly on M7, 6 are macro data nets of the window and scatter banks (2 of 22 in
+run 35), at 0.153 fF a micron of detailed route, and the others read 0.164 fF against 0.183 fF
+in run 35. Single nets spread from 0.108 to 0.233 fF a micron. A value fitted to one
+placement thus carries that placement's mix of nets.
+
+The values were fitted again to runs 35 and 37 together, which puts M7 at 0.171 fF a micron,
+between the two placements. That value reads -5.2% on run 35 and +5.6% on run 37, so no single
+value serves both. Run 38 judges the two-placement values on a third placement.
