@@ -844,9 +844,11 @@ database's ratio, so M7 read from -8.9% to +24.0% on four routed databases of on
 (runs 34 and 35, trial 34a). The detailed route's M7 length is 1.02 to 1.05 times the kept
 route's on those databases, and 0.90 to 1.22 times a second route's. What remains on M7 is
 its capacitance per micron, which follows the few dozen nets that a placement puts there and
-their neighbours: 0.181 fF a micron of kept route on run 35 and 0.162 on run 37. The stages from placement to the ECO round
-read ``flow/layer_rc.tcl`` in place of the kit's values, except on M8, M9 and the vias, which
-keep the kit's.
+their neighbours: 0.181 fF a micron of kept route on run 35, 0.162 on run 37 and 0.161 on run
+38.
+
+The stages from placement to the ECO round read ``flow/layer_rc.tcl`` in place of the kit's
+values, except on M8, M9 and the vias, which keep the kit's.
 
 The classes are the data nets and the clock nets of each routing rule (``default`` and
 ``clock_trunk``, the trunk nets with twice the spacing). The estimate of the global route
@@ -969,22 +971,23 @@ the ECO round.
                        derates take on some 490 ps of clock latency, and skew adds to
                        that. A gate enable loses more, because its gate is clocked
                        earlier than its registers (below). Run 35 lost 117.9 ps at most,
-                       at the enable of ``clock_gate_copy_15``.
+                       at the enable of ``clock_gate_copy_15``, and run 38 lost 129.8
+                       ps on 43 gate copy enables, which the tree's repair gives back.
    clock tree   115 ps the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values, and its estimate is
                        pessimistic on the long nets that fan the scatter unit's apron
                        flags out to the clock gate copies (a 90 ps slew where extraction
                        gives 68 ps on the enable of ``clock_gate_copy_891`` in run 34).
                        With 75 ps, run 34 lost 105.2 ps at most on those enables, and the
-                       margin is that loss with about 10% in hand. Run 35 lost 112.0 ps
-                       at most, on the apron flags.
+                       margin is that loss with about 10% in hand. Runs 35 and 38 lost
+                       112.0 and 84.1 ps at most.
    global route 70 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). With 40 ps, run 34 lost 62.9 ps at most, on the
                        lookup crossbar's reply registers, and the margin is that loss
-                       with about 10% in hand. Run 35 lost 76.8 ps at most on the same
-                       registers, which stay above 70 ps of slack after the detailed
-                       route, and 3 of the 1,000 endpoints lost more than the margin.
+                       with about 10% in hand. Runs 35 and 37 lost 76.8 and 78.1 ps at
+                       most, on the same registers and on gate copy enables, and run 38
+                       lost 64.0 ps.
    ============ ====== =================================================================
 
 Once the tree is built, a clock gate's clock pin is reached before its registers' by the

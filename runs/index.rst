@@ -134,6 +134,16 @@ decided something is named in the last column.
    35    a108977    detailed route +65.0     0          -2.5     0          0     9,635      ``21-configuration-copy-and-stage-margins.rst``
    35    c6e5e81    ECO round      +61.2     0          -2.3     0          0     9,652      ``21-configuration-copy-and-stage-margins.rst``
    35    50a5741    ECO round      +11.9     0          +9.2     0          0     9,651      ``21-configuration-copy-and-stage-margins.rst``
+   36    684662a    ECO round      +11.9     0          +9.2     0          0     9,651      ``22-kept-global-route-and-release-1.4.rst``
+   37    96a0ad5    clock tree     +94.4     0          +9.4     --         --    9,617      ``22-kept-global-route-and-release-1.4.rst``
+   37    96a0ad5    global route   +68.2     0          +6.4     0          --    9,641      ``22-kept-global-route-and-release-1.4.rst``
+   37    96a0ad5    detailed route +32.8     0          -0.5     0          0     9,641      ``22-kept-global-route-and-release-1.4.rst``
+   37    96a0ad5    ECO round      +11.5     0          +8.6     0          0     9,652      ``22-kept-global-route-and-release-1.4.rst``
+   38    749e8ba    clock tree     +115.1    0          +8.6     --         --    9,602      ``22-kept-global-route-and-release-1.4.rst``
+   38    749e8ba    global route   +59.2     0          +8.7     0          --    9,627      ``22-kept-global-route-and-release-1.4.rst``
+   38    749e8ba    detailed route +45.0     0          -1.8     0          0     9,627      ``22-kept-global-route-and-release-1.4.rst``
+   38    749e8ba    ECO round      +11.0     0          +8.6     0          0     9,639      ``22-kept-global-route-and-release-1.4.rst``
+   v1.4  749e8ba    sign-off       +11.0     0          +8.6     0          0     9,639      ``22-kept-global-route-and-release-1.4.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -241,6 +251,12 @@ stage's estimate; the sign-off command gives the power of a sign-off row.
    35    clock tree     365.7 ps     711          --
    35    global route   341.2 ps     811          --
    35    detailed route 346.6 ps     811          --
+   37    ECO round      346.8 ps     897          --
+   38    clock tree     364.8 ps     718          --
+   38    global route   340.7 ps     824          --
+   38    detailed route 342.4 ps     824          --
+   38    ECO round      342.4 ps     934          --
+   v1.4  sign-off       342.4 ps     934          8.13 mW
    ===== ============== ============ ============ ============
 
 Correlation and margins
@@ -276,6 +292,9 @@ Run 13 had no layer fit.
    34    --           --          117.9 against 120  105.2 against 75   62.9 against 40
    34a   --           --          --                 --                 71.0 against 70
    35    93.8%        +24.0% (M7) 117.9 against 120  112.0 against 115  76.8 against 70
+   37    81.4%        +11.4% (M7) 118.0 against 120  83.7 against 115   78.1 against 70
+   38    86.6%        +6.7% (M7)  129.8 against 120  84.1 against 115   64.0 against 70
+   v1.4  86.6%        +6.7% (M7)  129.8 against 120  84.1 against 115   64.0 against 70
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -317,3 +336,11 @@ without a result: the first and third attempts were stopped, and the second and 
 on a hold miss at FF. The c6e5e81 row is the fourth round's input. At 50a5741 the stage gave
 its database (``21-configuration-copy-and-stage-margins.rst``). Its correlation row is ``make correlation`` on
 that database, on which M6 also misses, at +5.1%.
+
+Run 36 is ``make signoff`` from a clean checkout of 684662a with an empty build folder, beside
+run 37, and repeats every stage of run 35; its sign-off step was stopped. Runs 37 and 38 are
+``make signoff SIGNOFF_ARGS=--record`` from clean checkouts of 96a0ad5 and 749e8ba with empty
+build folders, at 8 flow threads, and the sign-off command then ran on each final database
+with ``--release``. Run 38 is the release run of 1.4
+(``22-kept-global-route-and-release-1.4.rst``), and its ``v1.4`` rows are the sign-off
+command's run with ``--record``.
