@@ -62,9 +62,9 @@ Runs 36 and 37
 --------------
 
 Run 36 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 684662a, the flow
-of run 35, with an empty build folder at 8 flow threads. Every stage gave run 35's figures
-(tree 711 hold buffers and 365.7 ps, detailed route +65.0 ps, ECO round +11.9 / +9.2 ps with
-960 hold buffers). Its sign-off step was stopped to give the cores to the next runs.
+of run 35, with an empty build folder at 8 flow threads. Its databases from placement to the
+ECO round are byte for byte run 35's (tree 711 hold buffers and 365.7 ps, detailed route
++65.0 ps, ECO round +11.9 / +9.2 ps with 960 hold buffers). Its sign-off step was stopped to give the cores to the next runs.
 
 Run 37 is the same from 96a0ad5, with the kept route and the values above, beside run 36.
 
