@@ -302,9 +302,8 @@ if { $high_wires > 0 } {
 # latches and any buffers to scan_out; unstitched chains are not judged
 # the next scan input or lockup latch after a net, or "end" at scan_out.
 # Repair may put the scan input behind buffers that also drive functional
-# loads, so every buffer branch is searched, nearest first. Run 38 put eight
-# buffers between chain 14's last flop and its scan_out, so the search goes
-# 32 buffers deep.
+# loads, so every buffer branch is searched, nearest first, up to 32 buffers
+# deep, since repair can string several buffers ahead of a scan output.
 proc chain_next {net end_net} {
   set nets [list $net]
   for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {

@@ -19,6 +19,29 @@ repair_design
 
 # setup repair to the stage margin of doc/plan.rst, Stage margins
 set_flow_test_constraints
+
+# clock gate enables
+# The tree reaches a gate's clock pin before the registers that launch its
+# enable, so the enables are repaired against that lead as extra setup
+# uncertainty on the gates' clock pins. A pin's uncertainty passes on to the
+# registers below, so the gate outputs get the clock's own 30 ps back.
+set place_gate_lead 60
+set core_setup_uncertainty 30
+set lead_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clocks [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]
+  if { [llength $clocks] == 1 && [get_name [lindex $clocks 0]] == "clk" } {
+    lappend lead_gates [$inst getName]
+  }
+}
+foreach name $lead_gates {
+  set_clock_uncertainty -setup [expr { $core_setup_uncertainty + $place_gate_lead }] [sta::find_pin $name/CLK]
+  set_clock_uncertainty -setup $core_setup_uncertainty [sta::find_pin $name/GCLK]
+}
+puts "place: [llength $lead_gates] clk gates repaired against a lead of $place_gate_lead ps"
 set place_setup_margin 120
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
