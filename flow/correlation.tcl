@@ -20,18 +20,10 @@ if { ![grt::have_routes] } {
   error "correlation: $routed_db keeps no global route"
 }
 
-# wires taken off
-# the timer's estimate on the kept route misses pins that lie outside its
-# guides (EST-0026 on run 14), so the session removes the wires, which
-# extraction has already read, and every net is routed again as the groute
-# stage routes it for the estimated slack
 set routed_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
     dict set routed_nets [$net getName] [grt::route_layer_lengths $net]
-  }
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
   }
 }
 
@@ -41,12 +33,81 @@ foreach net [$block getNets] {
 read_sdc $::env(FUNC_SDC)
 set ::func_constraints_read 1
 
-# global route as the groute stage runs it
+# estimate on the kept route
+# The estimated slack is taken on the route that the detailed router followed,
+# since a new route settles some long nets on other layers (M3 for M5). The
+# kept route leaves some loads outside its guides (EST-0026), and some nets
+# that the ECO round routed again come out with no wire at all, so only nets
+# with wire and an Elmore delay to every load keep these models.
+estimate_wires
+set kept_models {}
+set off_route 0
+set scene [sta::cmd_scene]
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  set sta_net [sta::find_net [$net getName]]
+  if { $sta_net == "NULL" } {
+    continue
+  }
+  set drivers [sta::net_driver_pins $sta_net]
+  if { [llength $drivers] != 1 } {
+    continue
+  }
+  set driver [lindex $drivers 0]
+  set loads [sta::net_load_pins $sta_net]
+  set models {}
+  foreach corner [sta::scenes] {
+    sta::set_cmd_scene $corner
+    foreach rf {rise fall} {
+      foreach min_max {max min} {
+        set pi [sta::find_pi_elmore $driver $rf $min_max]
+        set elmores {}
+        foreach load $loads {
+          set elmore [sta::find_elmore $driver $load $rf $min_max]
+          if { $elmore != "" } {
+            lappend elmores $load $elmore
+          }
+        }
+        lappend models [list $corner $driver $rf $min_max $pi $elmores]
+        if { [llength $pi] != 3 || [llength $elmores] != 2 * [llength $loads]
+             || ([llength $loads] > 0 && [lindex $pi 0] + [lindex $pi 2] <= 0) } {
+          set models {}
+          break
+        }
+      }
+      if { $models == {} } {
+        break
+      }
+    }
+    if { $models == {} } {
+      break
+    }
+  }
+  if { $models == {} } {
+    incr off_route
+  } else {
+    lappend kept_models {*}$models
+  }
+}
+sta::set_cmd_scene $scene
+puts "correlation: $off_route nets with a load off the kept route take the new route's estimate"
+
+# new route for the rest
+# the global router skips every net that has a detailed route, so the wires,
+# which extraction has already read, are removed first
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 50 -allow_congestion -verbose
 estimate_wires
+restore_wire_models $kept_models
 
 # layer values as the estimate holds them
 # the data values from the timer's estimate, the clock values of each routing
