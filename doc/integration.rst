@@ -75,7 +75,7 @@ east, each bus with bit 0 first, from the end of the west column to the east end
 The west pins are listed north to south, with the AHB slave north of the middle of the logic
 band, the clocks and resets at its middle, and the scan ports south of it. Each bus has bit 0
 at its north end. ``vrt.lef`` gives every pin. The tables were written by ``make pin-table``
-from the final database of run 38, the release run of ``v1.4``, and ``make views`` fails when they no longer match
+from the final database of run 41, the release run of ``v1.5``, and ``make views`` fails when they no longer match
 the database.
 
 .. include:: pins.rst
@@ -133,28 +133,28 @@ Output timing
 
 The timing models give the clock-to-output of every output from the ``clk`` or ``hclk`` pin of
 the block, the block's clock tree included, at the smallest load of their tables. The figures
-below come from the models of run 38, as ``make views`` prints them in
+below come from the models of run 41, as ``make views`` prints them in
 ``build/vrt/views/views_check.log``.
 
-.. table:: Clock-to-output of run 38
+.. table:: Clock-to-output of run 41
    :name: integration-clock-to-output
 
    ============== ===== ==== ================= =================
    output         clock pins SS, 0.63 V, 100 C FF, 0.77 V, 0 C
    ============== ===== ==== ================= =================
-   ``vin_ready``  clk   1    613.2 ps          407.3 ps
-   ``desc_ready`` clk   1    611.5 ps          398.2 ps
-   ``vout_valid`` clk   1    620.5 ps          412.8 ps
-   ``vout_data``  clk   80   405.7 to 499.4 ps 252.9 to 301.2 ps
-   ``scan_out``   clk   16   463.3 to 661.2 ps 283.1 to 404.0 ps
-   ``hrdata``     hclk  29   297.4 to 409.7 ps 166.5 to 227.0 ps
-   ``hreadyout``  hclk  1    222.9 ps          126.8 ps
-   ``hresp``      hclk  1    244.7 ps          136.5 ps
+   ``vin_ready``  clk   1    629.5 ps          403.1 ps
+   ``desc_ready`` clk   1    644.8 ps          413.2 ps
+   ``vout_valid`` clk   1    631.1 ps          410.3 ps
+   ``vout_data``  clk   80   427.5 to 501.3 ps 265.9 to 307.1 ps
+   ``scan_out``   clk   16   455.8 to 705.0 ps 281.4 to 433.5 ps
+   ``hrdata``     hclk  29   287.8 to 395.1 ps 161.3 to 219.1 ps
+   ``hreadyout``  hclk  1    242.8 ps          136.9 ps
+   ``hresp``      hclk  1    261.9 ps          146.0 ps
    ============== ===== ==== ================= =================
 
-The figures include the insertion delay of the block's clock tree, a mean of 342 ps of ``clk`` at
-the slow corner in run 38 (*Vector retimer*, Clock tree). The top's tree matches that delay at
-the engine's port registers, so the engine sees ``vin_ready`` about 270 ps after its clock edge,
+The figures include the insertion delay of the block's clock tree, a mean of 352 ps of ``clk`` at
+the slow corner in run 41 (*Vector retimer*, Clock tree). The top's tree matches that delay at
+the engine's port registers, so the engine sees ``vin_ready`` about 280 ps after its clock edge,
 against the 459 ps that the output budget leaves. ``hrdata`` has 29 pins with an arc, since bits
 27, 29 and 31 are constant. Hold at the top is checked with the fast figures.
 
@@ -183,29 +183,29 @@ below.
    figure                       value
    ============================ ==========================================================
    power at the workload rate   84.3 mW at the typical corner, the macros at 2 mW each
-                                added to their Liberty power (run 38)
-   static drop                  1.98% of VDD (13.9 mV at 0.7 V), from the feed points
-                                above (run 38)
+                                added to their Liberty power (run 41)
+   static drop                  1.77% of VDD (12.4 mV at 0.7 V), from the feed points
+                                above (run 41)
    limit of the block           3% of VDD
-   share of the block's limit   66%, so 1.02% of VDD is left for the top's grid from the
+   share of the block's limit   59%, so 1.23% of VDD is left for the top's grid from the
                                 bumps to the block edge if the chip's limit is 3%
    ============================ ==========================================================
 
 The drop of the top's grid to the block edge adds to the block's drop, because the two are in
 series. The top must therefore keep its share of the chip's drop budget and give the block at
-least its measured figure. The figures are those of run 38. The worst point is one spot of
-a ``VDD`` rail at (98.2, 137.4) um under a clock buffer of tap 2
-(``clkbuf_4_10_0_clock_tap_2_clock``), and the mean drop over the block's cell supply pins is
-3.5 mV.
+least its measured figure. The figures are those of run 41. The worst point is one spot of
+a ``VSS`` rail at (59.1, 119.9) um under a clock buffer of tap 1
+(``clkbuf_1_1__f_clock_tap_1_clock``), and the worst ``VDD`` point reads 1.70% (11.9 mV). The
+mean drop over the block's cell supply pins is 3.5 mV on ``VDD`` and 3.4 mV on ``VSS``.
 
 Scan
 ----
 
 Every flop is a scan flop except the two flops of each reset synchroniser. The flops are on
 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by one flop at most.
-Run 38 has 13,034 scan flops.
+Run 41 has 13,034 scan flops.
 
-.. table:: Scan chains of run 38
+.. table:: Scan chains of run 41
    :name: integration-chains
 
    ========== ======= ======== ============== =====================================

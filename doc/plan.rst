@@ -845,7 +845,8 @@ database's ratio, so M7 read from -8.9% to +24.0% on four routed databases of on
 route's on those databases, and 0.90 to 1.22 times a second route's. What remains on M7 is
 its capacitance per micron, which follows the few dozen nets that a placement puts there and
 their neighbours: 0.181 fF a micron of kept route on run 35, 0.162 on run 37 and 0.161 on run
-38.
+38. Run 35 was placed with values taken on a second route, so the values in use leave it out,
+and run 41 reads M7 +1.9%.
 
 The stages from placement to the ECO round read ``flow/layer_rc.tcl`` in place of the kit's
 values, except on M8, M9 and the vias, which keep the kit's.
@@ -885,10 +886,11 @@ averages out. The factor is needed because the estimate's pi models shield more 
 capacitance than extraction's do, so a driver sees less load, and a fit on resistance alone
 leaves the stages fast.
 
-The values in use were fitted by ``make rc-fit`` to the final databases of runs 35 and 37
-together (``RC_FIT_MORE``), whose placements differ, so that a layer with few nets does not
-carry one placement's mix (``runs/22-kept-global-route-and-release-1.4.rst``). The release run
-judges them on a database that the fit did not see. They are given per micron of wire.
+The values in use were fitted by ``make rc-fit`` to the final databases of runs 38 and 37
+together (``RC_FIT_MORE``), the two placements built with values taken on the kept route, so
+that a layer with few nets does not carry one placement's mix
+(``runs/23-gate-lead-and-release-1.5.rst``). The release run judges them on a database that
+the fit did not see. They are given per micron of wire.
 
 .. table::
 
@@ -897,19 +899,19 @@ judges them on a database that the fit did not see. They are given per micron of
               in use       on delays    on extracted
                                         resistance
    ========== ============ ============ ============ ============ ===================================
-   M2         71.9         53.8         62.8         0.107        pin vias lumped with the pin's wire
-   M3         52.0         38.9         33.9         0.154
-   M4         28.2         21.1         19.3         0.190
-   M5         34.1         25.5         19.1         0.170
-   M6         23.1         17.3         14.0         0.150
-   M7         23.1         17.3         14.0         0.171        0.3% of the wire, resistance of M6
-   clock M2   24.9                                   0.114        default rule, leaf nets
-   clock M3   39.1                                   0.159        default rule, leaf nets
-   clock M4   18.8                                   0.158        default rule; trunk 0.129
-   clock M5   17.1                                   0.131        default rule; trunk 0.115
+   M2         71.4         53.1         62.1         0.106        pin vias lumped with the pin's wire
+   M3         53.9         40.1         34.0         0.154
+   M4         29.9         22.2         19.2         0.191
+   M5         34.2         25.4         19.0         0.169
+   M6         20.8         15.5         14.0         0.150
+   M7         20.8         15.5         14.0         0.162        0.3% of the wire, resistance of M6
+   clock M2   27.8                                   0.114        default rule, leaf nets
+   clock M3   34.4                                   0.160        default rule, leaf nets
+   clock M4   16.8                                   0.157        default rule; trunk 0.129
+   clock M5   17.6                                   0.129        default rule; trunk 0.110
    ========== ============ ============ ============ ============ ===================================
 
-Resistance is in ohm and capacitance in fF a micron. The data resistance in use is the fit on delays times 1.337. The fit on extracted resistance,
+Resistance is in ohm and capacitance in fF a micron. The data resistance in use is the fit on delays times 1.346. The fit on extracted resistance,
 the objective of earlier releases, takes each net's extracted resistance less the kit's vias,
 weighted by its capacitance. It matches resistance but not delay, because the estimate puts
 each net's capacitance at the global route's cell centres and its pins' stubs rather than
@@ -927,13 +929,17 @@ trial 29r's database and left the slack agreement where it was (877 against 882 
 
 ``make correlation`` compares the estimate with extraction. The capacitance on each layer is
 the kept global route's length times the fitted value. The estimated slack comes from the
-timer on a new global route of the routed netlist, because the kept route leaves some pins
-outside its guides (``EST-0026`` on some 500 pins of run 14 before the message limit, on
-3,966 nets of run 35's detailed route), and the timer then gives those pins no wire. The
-delay passes of ``make rc-fit`` use the same new route. Both remove the detailed wires in their
-own session first, after extraction, since the global router skips every net that has a
-detailed route, and read the clocks before the global route, without which the clock nets are
-routed as signal nets. Extraction gives one wire capacitance for each net. It is shared out among the layers in
+timer on the kept route as well. That route leaves some loads outside its guides
+(``EST-0026``), which the timer then gives no wire, so a net with such a load takes its estimate
+from a new global route of the routed netlist, made as the groute stage makes it. A new route
+for every net settles some long nets on other layers: ``net3162`` of trial 39 has 44.5 um on
+M5 in the kept route and none in a new one, and its Elmore delay to ``place3161`` came out
+61.2 ps against 27.4 ps extracted. On run 40 the estimate on a new route reads 91.7% of the
+endpoints within 25 ps, and on the kept route 93.1%. The delay passes of ``make rc-fit`` still
+use a new route. Both scripts remove the detailed wires in their own session before the new
+route, after extraction, since the global router skips every net that has a detailed route,
+and read the clocks first, without which the clock nets are routed as signal nets.
+Extraction gives one wire capacitance for each net. It is shared out among the layers in
 proportion to the net's routed length on each, weighted by a fit of the extraction alone, so
 that the reference does not depend on the values under test. M1 is reported but not judged,
 because the global router does not use it and the detailed router uses it only for pin access.
@@ -969,33 +975,38 @@ the ECO round.
    placement    120 ps the tree replaces ideal clocks. Run 14, built with 30 ps, lost
                        51 ps on the median endpoint, about what the 5% late and early
                        derates take on some 490 ps of clock latency, and skew adds to
-                       that. A gate enable loses more, because its gate is clocked
-                       earlier than its registers (below). Run 35 lost 117.9 ps at most,
-                       at the enable of ``clock_gate_copy_15``, and run 38 lost 129.8
-                       ps on 43 gate copy enables, which the tree's repair gives back.
+                       that. Gate enables are repaired against their gate's lead as
+                       well (below). Run 38, without the lead, lost 129.8 ps on 43 gate
+                       copy enables, and run 41 lost 96.4 ps at most.
    clock tree   115 ps the global route replaces the placement's Steiner estimate with
                        routed lengths, detours and layer values, and its estimate is
                        pessimistic on the long nets that fan the scatter unit's apron
                        flags out to the clock gate copies (a 90 ps slew where extraction
                        gives 68 ps on the enable of ``clock_gate_copy_891`` in run 34).
                        With 75 ps, run 34 lost 105.2 ps at most on those enables, and the
-                       margin is that loss with about 10% in hand. Runs 35 and 38 lost
-                       112.0 and 84.1 ps at most.
+                       margin is that loss with about 10% in hand. Runs 35, 38 and 41
+                       lost 112.0, 84.1 and 86.9 ps at most.
    global route 70 ps  detailed routing and extraction differ from the estimate, which is
                        optimistic on the crossbar, lane and scatter paths (Wire
                        estimates). With 40 ps, run 34 lost 62.9 ps at most, on the
                        lookup crossbar's reply registers, and the margin is that loss
                        with about 10% in hand. Runs 35 and 37 lost 76.8 and 78.1 ps at
-                       most, on the same registers and on gate copy enables, and run 38
-                       lost 64.0 ps.
+                       most, on the same registers and on gate copy enables, and runs 38
+                       and 41 lost 64.0 and 61.2 ps.
    ============ ====== =================================================================
 
-Once the tree is built, a clock gate's clock pin is reached before its registers' by the
-gate's delay and the branch below it (a median of 121 ps over the 269 register gates of run
-15's tree at the slow corner). Run 18 gave each gate's clock pin that lead as an ideal latency
-at placement, so that the enables were repaired against the early clock. Its tree came out
-27 ps longer on the mean and its ECO round ended with a hold miss, so the flow keeps ideal
-clocks at placement (``runs/14-port-reference-and-release.rst``).
+Once the tree is built, a clock gate's clock pin is reached before the registers that launch
+its enable, by the gate's delay and the branch below it. On run 38's final database the mean
+register arrival at SS less each gate's clock pin arrival was 35.4 ps on the median and 54.8
+ps at the 90th percentile of the 1,422 gates. The placement stage therefore repairs the
+enables of the ``clk`` gates against a lead of 60 ps, the 90th percentile with some 10% in
+hand, set as setup uncertainty on each gate's clock pin on top of the clock's 30 ps. An
+uncertainty on a clock pin carries through the gate to its registers, so each gate's output
+is set back to 30 ps. Hold and the clock arrivals are left alone. In run 41 the gate enables
+lost 56.9 ps at most from placement to the tree before its repair. Run 18 had given each
+gate's clock pin its lead as an ideal latency, which moved the registers below it as well.
+Its tree came out 27 ps longer on the mean and its ECO round ended with a hold miss
+(``runs/14-port-reference-and-release.rst``).
 
 ECO round
 ~~~~~~~~~

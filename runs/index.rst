@@ -144,6 +144,13 @@ decided something is named in the last column.
    38    749e8ba    detailed route +45.0     0          -1.8     0          0     9,627      ``22-kept-global-route-and-release-1.4.rst``
    38    749e8ba    ECO round      +11.0     0          +8.6     0          0     9,639      ``22-kept-global-route-and-release-1.4.rst``
    v1.4  749e8ba    sign-off       +11.0     0          +8.6     0          0     9,639      ``22-kept-global-route-and-release-1.4.rst``
+   39    67ba5c0    clock tree     +114.8    0          +8.8     --         --    9,614      ``23-gate-lead-and-release-1.5.rst``
+   39    67ba5c0    global route   +65.2     0          +4.9     0          --    9,640      ``23-gate-lead-and-release-1.5.rst``
+   39    67ba5c0    detailed route +66.3     0          -3.3     0          0     9,640      ``23-gate-lead-and-release-1.5.rst``
+   39    67ba5c0    ECO round      +15.6     0          +7.0     0          0     9,655      ``23-gate-lead-and-release-1.5.rst``
+   40    67ba5c0    ECO round      +15.6     0          +7.0     0          0     9,655      ``23-gate-lead-and-release-1.5.rst``
+   41    2132a34    ECO round      +15.6     0          +7.0     0          0     9,655      ``23-gate-lead-and-release-1.5.rst``
+   v1.5  2132a34    sign-off       +15.6     0          +7.0     0          0     9,655      ``23-gate-lead-and-release-1.5.rst``
    ===== ========== ============== ========= ========== ======== ========== ===== ========== ===============================
 
 Area is the synthesised cell and macro area (macros 16,853 um2) up to run 12, and the placed
@@ -257,6 +264,11 @@ stage's estimate; the sign-off command gives the power of a sign-off row.
    38    detailed route 342.4 ps     824          --
    38    ECO round      342.4 ps     934          --
    v1.4  sign-off       342.4 ps     934          8.13 mW
+   40    clock tree     365.6 ps     684          --
+   40    global route   341.6 ps     782          --
+   40    detailed route 352.0 ps     782          --
+   40    ECO round      351.9 ps     913          --
+   v1.5  sign-off       351.9 ps     913          8.14 mW
    ===== ============== ============ ============ ============
 
 Correlation and margins
@@ -295,6 +307,9 @@ Run 13 had no layer fit.
    37    81.4%        +11.4% (M7) 118.0 against 120  83.7 against 115   78.1 against 70
    38    86.6%        +6.7% (M7)  129.8 against 120  84.1 against 115   64.0 against 70
    v1.4  86.6%        +6.7% (M7)  129.8 against 120  84.1 against 115   64.0 against 70
+   39    91.7%        +2.6% (M6)  96.4 against 120   86.9 against 115   61.2 against 70
+   41    93.1%        +2.6% (M6)  96.4 against 120   86.9 against 115   61.2 against 70
+   v1.5  93.1%        +2.6% (M6)  96.4 against 120   86.9 against 115   61.2 against 70
    ===== ============ =========== ================== ================== ==================
 
 In run 27, 284 of the tree stage's 1,000 worst endpoints are the enables of clock gate copies
@@ -344,3 +359,12 @@ build folders, at 8 flow threads, and the sign-off command then ran on each fina
 with ``--release``. Run 38 is the release run of 1.4
 (``22-kept-global-route-and-release-1.4.rst``), and its ``v1.4`` rows are the sign-off
 command's run with ``--record``.
+
+Trial 39 ran the flow of 67ba5c0 from run 38's scan database at 8 threads. Runs 40 and 41 are
+``make signoff SIGNOFF_ARGS=--record`` from clean checkouts of 67ba5c0 and 2132a34 with empty
+build folders, at 8 flow threads, side by side for part of their time. Their placed and final databases are byte for byte trial
+39's. Run 41
+is the release run of 1.5 (``23-gate-lead-and-release-1.5.rst``), and its ``v1.5`` rows are
+the sign-off command's run with ``--record``. From 2132a34, ``make correlation`` takes the
+estimated slack on the kept global route, so trial 39 and run 40 read 91.7% with the check of
+67ba5c0 and run 41 reads 93.1% on the same database.
